@@ -24,6 +24,7 @@ sdc = ["constraints/hornby_bira_shift.sdc"]
 [[macro]]
 name = "bira_ra"
 lef = "build/hornby_bira/ra_views/bira_ra.lef"
+gds = "build/bira_ra/results/asap7/bira_ra/base/6_final.gds"
 lib = { slow = "build/hornby_bira/ra_views/bira_ra_slow.lib", fast = "build/hornby_bira/ra_views/bira_ra_fast.lib", typical = "build/hornby_bira/ra_views/bira_ra_typical.lib" }
 
 # SRAM macros of the kit, with behavioural models for simulation
@@ -44,3 +45,19 @@ model = ["rtl/models/fakeram_256x64.sv"]
 workload = "test=workload"
 from_ns = "peak_start_ns"
 to_ns = "peak_end_ns"
+
+# coverage exclusions
+[[coverage.exclude]]
+module = "bira_compress"
+text = ["default: begin"]
+reason = "state is reset to IDLE and only loaded with the five named codes, so codes 5 to 7 never occur"
+
+[[coverage.exclude]]
+module = "bira_engine"
+text = ["default: next_phase = IDLE;"]
+reason = "phase is reset to IDLE and only loaded from next_phase, which always holds one of the six named codes, so codes 6 and 7 never occur"
+
+[[coverage.exclude]]
+module = "bira_tap_clk"
+text = ["default: begin"]
+reason = "state is reset to IDLE and only loaded with the three named codes, so code 3 never occurs"

@@ -12,8 +12,10 @@ RA_RTL_DIR ?= $(PROJECT_ROOT)/rtl
 RA_UNITS = bira_ra bira_ingress bira_xbar bira_log_bank bira_dispatch bira_engine \
            bira_solution bira_compress bira_clock_gate bira_sram_log bira_sram_sol
 export VERILOG_FILES = $(sort $(foreach unit,$(RA_UNITS),$(wildcard $(RA_RTL_DIR)/$(unit)*.sv)))
-RA_SDC ?= $(PROJECT_ROOT)/constraints/bira_ra_func.sdc
+# The flow reads the functional constraints with scan_en free
+RA_SDC ?= $(PROJECT_ROOT)/flow/bira_ra/bira_ra_flow.sdc
 export SDC_FILE      = $(RA_SDC)
+export RA_FLOW_SDC   = $(RA_SDC)
 
 # Kit macros
 RA_MACROS = fakeram7_64x256 fakeram7_256x34
@@ -48,3 +50,12 @@ export POST_DETAIL_PLACE_TCL  = $(RA_FLOW_DIR)/post_detail_place.tcl
 # The report target gives the figures, and the stock metrics cost minutes
 # at every stage.
 export SKIP_REPORT_METRICS = 1
+
+# Clock tree: the hooks hang the SRAMs on the register tree, read the SDC
+# again with the tree built and repair timing themselves.
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL            = $(RA_FLOW_DIR)/pre_cts.tcl
+export POST_CTS_TCL           = $(RA_FLOW_DIR)/post_cts.tcl
+
+# The kit's fakeram macros have no layout
+export GDS_ALLOW_EMPTY = fakeram.*

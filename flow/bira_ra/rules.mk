@@ -7,7 +7,7 @@ RA_RESULTS = $(RA_WORK)/results/asap7/bira_ra/$(RA_VARIANT)
 RA_REPORTS = $(RA_WORK)/reports/asap7/bira_ra/$(RA_VARIANT)
 RA_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(RA_ROOT)/flow/bira_ra/config.mk WORK_HOME=$(RA_WORK) FLOW_VARIANT=$(RA_VARIANT)
-RA_SDC_FILE = $(if $(RA_SDC),$(RA_SDC),$(RA_ROOT)/constraints/bira_ra_func.sdc)
+RA_SDC_FILE = $(if $(RA_SDC),$(RA_SDC),$(RA_ROOT)/flow/bira_ra/bira_ra_flow.sdc)
 
 # Units for the cell count, and the views that give their areas
 RA_LEF_DIR = $(FLOW_HOME)/platforms/asap7/lef
@@ -18,7 +18,7 @@ RA_COUNT_ARGS = --top bira_ra \
   --lef $(foreach vt,L R SL,$(RA_LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
   $(RA_LEF_DIR)/fakeram7_64x256.lef $(RA_LEF_DIR)/fakeram7_256x34.lef
 
-.PHONY: ra-synth ra-floorplan ra-place ra-report ra-redo-floorplan ra-redo-place ra-clean \
+.PHONY: ra-synth ra-floorplan ra-place ra-report ra-cts ra-route ra-final ra-image ra-redo-floorplan ra-redo-place ra-clean \
   ci-ra-place ci-ra-place-run
 
 ra-synth:
@@ -35,6 +35,25 @@ ra-place: ra-floorplan
 	$(RA_ORFS) place
 	cp $(RA_RESULTS)/3_place.odb $(RA_WORK)/placed.odb
 	$(MAKE) --no-print-directory -f $(RA_ROOT)/flow/bira_ra/rules.mk ra-report
+
+# Clock tree, routing, fill and GDS
+ra-cts: ra-place
+	$(RA_ORFS) cts
+	cp $(RA_RESULTS)/4_cts.odb $(RA_WORK)/cts.odb
+
+ra-route: ra-cts
+	$(RA_ORFS) route
+	cp $(RA_RESULTS)/5_route.odb $(RA_WORK)/routed.odb
+
+ra-final: ra-route
+	$(RA_ORFS) finish
+	cp $(RA_RESULTS)/6_final.odb $(RA_WORK)/final.odb
+	$(MAKE) --no-print-directory -f $(RA_ROOT)/flow/bira_ra/rules.mk ra-image
+
+# Picture of the routed layout
+ra-image:
+	QT_QPA_PLATFORM=offscreen $(PYTHON_EXE) $(RA_ROOT)/flow/scripts/layout_image.py $(RA_RESULTS)/6_final.gds \
+	  $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp $(RA_WORK)/routed.png
 
 # Timing at the slow corner, pictures, and the placement checks
 ra-report:

@@ -10,6 +10,7 @@ TOP_RTL_DIR ?= $(PROJECT_ROOT)/rtl
 
 # Views of the hardened partition, from its own flow
 TOP_RA_VIEWS ?= $(PROJECT_ROOT)/build/hornby_bira/ra_views
+TOP_RA_GDS ?= $(PROJECT_ROOT)/build/bira_ra/results/asap7/bira_ra/base/6_final.gds
 
 # Synthesis sources. The partition comes from its Liberty view as a black
 # box, so none of its RTL is read.
@@ -18,6 +19,7 @@ TOP_UNITS = hornby_bira bira_iso bira_cfg bira_tap bira_image bira_fuse_load \
 export VERILOG_FILES = $(sort $(foreach unit,$(TOP_UNITS),$(wildcard $(TOP_RTL_DIR)/$(unit)*.sv)))
 TOP_SDC ?= $(TOP_FLOW_DIR)/hornby_bira_flow.sdc
 export SDC_FILE = $(TOP_SDC)
+export TOP_FLOW_SDC = $(TOP_SDC)
 export ABC_CLOCK_PERIOD_IN_PS = 1250
 
 # Macros: the image SRAM from the kit and the partition's views
@@ -51,3 +53,16 @@ export PRE_GLOBAL_PLACE_TCL  = $(TOP_FLOW_DIR)/pre_global_place.tcl
 export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/post_global_place.tcl
 export PRE_RESIZE_TCL        = $(TOP_FLOW_DIR)/pre_resize.tcl
 export POST_DETAIL_PLACE_TCL = $(TOP_FLOW_DIR)/post_detail_place.tcl
+
+# Clock tree: the hooks hang the image SRAM on the register tree, read the
+# SDC again with the tree built and repair timing themselves.
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL            = $(TOP_FLOW_DIR)/pre_cts.tcl
+export POST_CTS_TCL           = $(TOP_FLOW_DIR)/post_cts.tcl
+
+# The grid reaches M9, to which the platform gives no resistance
+export PRE_FINAL_REPORT_TCL = $(TOP_FLOW_DIR)/pre_final_report.tcl
+
+# GDS: the partition's own layout; the kit's fakeram macros have none
+export ADDITIONAL_GDS  = $(TOP_RA_GDS)
+export GDS_ALLOW_EMPTY = fakeram.*

@@ -16,10 +16,12 @@ proc number_chain_outputs { first count } {
   }
 }
 
-# Stitch the top's own chains: 16 and 17 on clk, 18 on cfg_clk
-scan_stitch clk {scan_in[16] scan_in[17]} {scan_out[16] scan_out[17]} BUFx2_ASAP7_75t_R
+# Stitch the top's own chains: 16 and 17 on clk, 18 on cfg_clk. An AND
+# with test_mode drives each output, because a chain can end on a flop
+# without reset and scan_out would be unknown until the first boot.
+scan_stitch clk {scan_in[16] scan_in[17]} {scan_out[16] scan_out[17]} AND2x2_ASAP7_75t_R test_mode
 number_chain_outputs 16 2
-scan_stitch cfg_clk {scan_in[18]} {scan_out[18]} BUFx2_ASAP7_75t_R
+scan_stitch cfg_clk {scan_in[18]} {scan_out[18]} AND2x2_ASAP7_75t_R test_mode
 number_chain_outputs 18 1
 
 # Put the new buffers on the supply nets

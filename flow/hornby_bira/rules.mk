@@ -20,7 +20,7 @@ TOP_RA_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   RA_VIEW_SOURCE=$(TOP_RA_SOURCE) RA_VIEW_SDC=$(TOP_ROOT)/constraints/bira_ra_func.sdc \
   TOP_RA_VIEWS=$(TOP_RA_VIEWS) RUN_SCRIPT=$(TOP_ROOT)/flow/hornby_bira/ra_views.tcl
 
-.PHONY: top-ra-views top-synth top-floorplan top-place top-report top-clean
+.PHONY: top-ra-views top-synth top-floorplan top-place top-report top-cts top-route top-final top-image top-sources top-clean
 
 # Write each corner's view in a session of its own, so that the fast view
 # does not take the slow corner's clock to output. The views are rebuilt
@@ -46,6 +46,26 @@ top-place: top-floorplan
 	cp $(TOP_RESULTS)/3_place.odb $(TOP_WORK)/placed.odb
 	cp $(TOP_RESULTS)/3_place.sdc $(TOP_WORK)/placed.sdc
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) top-report
+
+# Clock tree, routing, fill and GDS
+top-cts: top-place
+	$(TOP_ORFS) cts TOP_RA_VIEWS=$(TOP_RA_VIEWS)
+
+top-route: top-cts
+	$(TOP_ORFS) route TOP_RA_VIEWS=$(TOP_RA_VIEWS)
+
+top-final: top-route
+	$(TOP_ORFS) finish TOP_RA_VIEWS=$(TOP_RA_VIEWS)
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) top-image
+
+# Picture of the routed layout
+top-image:
+	QT_QPA_PLATFORM=offscreen $(PYTHON_EXE) $(TOP_ROOT)/flow/scripts/layout_image.py $(TOP_RESULTS)/6_final.gds \
+	  $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp $(TOP_WORK)/routed.png
+
+# Bump feed points of the sign-off configuration, written by top-report
+top-sources:
+	cp $(TOP_WORK)/power_sources.toml $(TOP_ROOT)/signoff/hornby_bira.sources.toml
 
 TOP_LEFS = $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7sc7p5t_28_L_1x_220121a.lef \
   asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef fakeram_256x64.lef) \

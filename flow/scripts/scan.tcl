@@ -119,7 +119,7 @@ proc scan_remove_dangling { net } {
 # along the lower half of its stripe and back west along the upper half, so
 # that it starts and ends near its pins on the west edge. A buffer of the
 # given cell (pins A and Y) drives each output port.
-proc scan_stitch { clock inputs outputs buffer_cell } {
+proc scan_stitch { clock inputs outputs buffer_cell { gate_port {} } } {
   set block [ord::get_db_block]
   set chains [llength $inputs]
 
@@ -202,6 +202,11 @@ proc scan_stitch { clock inputs outputs buffer_cell } {
       "scan_chain${chain}_buffer"]
     [$driver findITerm A] connect $net
     [$driver findITerm Y] connect $port_net
+
+    # Gate the output with a port, so that it stays low outside test
+    if { $gate_port ne "" } {
+      [$driver findITerm B] connect [[$block findBTerm $gate_port] getNet]
+    }
     $driver setLocation {*}[$last getLocation]
     $driver setPlacementStatus PLACED
     lappend lengths [llength $path]

@@ -1,0 +1,6 @@
+# Before the clock tree: estimate clock wires on M5, where the tree is
+# routed, and take the SRAMs off the clock net.
+
+source $::env(PROJECT_ROOT)/flow/scripts/cts_hooks.tcl
+set_wire_rc -clock -layer M5
+cts_detach_macro_clocks clk {fakeram7_*}

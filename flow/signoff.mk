@@ -1,0 +1,118 @@
+# Sign-off and the checks on the final results
+
+FINAL_WORK ?= build/final_checks
+FINAL_RA_RESULTS ?= build/bira_ra/results/asap7/bira_ra/base
+FINAL_TOP_RESULTS ?= build/hornby_bira/results/asap7/hornby_bira/base
+FINAL_RA_DB ?= $(FINAL_RA_RESULTS)/6_final.odb
+FINAL_RA_NETLIST ?= $(FINAL_RA_RESULTS)/6_final.v
+FINAL_TOP_DB ?= $(FINAL_TOP_RESULTS)/6_final.odb
+FINAL_TOP_NETLIST ?= $(FINAL_TOP_RESULTS)/6_final.v
+
+FINAL_CHECKS = final-floorplan-ra final-floorplan-top final-isolation final-upf final-fourstate final-scan
+
+# Each step runs in a make of its own, so that the top takes its partition
+# views from the database that ra-final has just written. One make would
+# have chosen the database before the partition was built.
+SIGNOFF_STEPS = ra-final top-final signoff-ra signoff-top flat-timing final-checks
+
+# Run every step even after a failure, time each, and fail at the end if any
+# failed. The top is not built after the partition failed, because a build
+# on a stale partition takes hours and proves nothing.
+define run_steps
+mkdir -p $(FINAL_WORK); \
+summary=$(FINAL_WORK)/$(1).txt; \
+: > $$summary; \
+failed=0; \
+for step in $(2); do \
+  start=$$SECONDS; \
+  if [ $$step = top-final ] && grep -q '^FAIL ra-final ' $$summary; then \
+    echo "$(1): $$step not run, because ra-final failed"; \
+    result=FAIL; \
+  else \
+    echo "$(1): running $$step"; \
+    if $(MAKE) --no-print-directory $$step; then result=PASS; else result=FAIL; fi; \
+  fi; \
+  [ $$result = PASS ] || failed=$$((failed + 1)); \
+  echo "$$result $$step $$((SECONDS - start)) s" >> $$summary; \
+  echo "$(1): $$result $$step in $$((SECONDS - start)) s"; \
+done; \
+echo "$(1): summary"; \
+sed 's/^/  /' $$summary; \
+if [ $$failed -ne 0 ]; then echo "$(1): FAIL $$failed of $(words $(2)) steps failed"; exit 1; fi; \
+echo "$(1): PASS every step passed"
+endef
+
+# Fail at once on a missing input
+define require
+mkdir -p $(FINAL_WORK); \
+for file in $(1); do \
+  if [ ! -f $$file ]; then echo "final-checks: FAIL missing $$file"; exit 1; fi; \
+done
+endef
+
+# Require the script's closing pass line, so that a run cut short never passes
+define confirm
+grep -q '$(2)' $(FINAL_WORK)/$(1) || { echo "final-checks: FAIL no line '$(2)' in $(FINAL_WORK)/$(1)"; exit 1; }
+endef
+
+FINAL_FLOORPLAN = CHECKS_WORK=$(FINAL_WORK)/checks bash tests/checks/run.sh
+FINAL_NETCHECK = TOP_NETLIST=$(FINAL_TOP_NETLIST) PARTITION_NETLIST=$(FINAL_RA_NETLIST) \
+  TOP_DB=$(FINAL_TOP_DB) PARTITION_DB=$(FINAL_RA_DB) SCAN_SOURCE=netlist \
+  NETCHECK_WORK=$(FINAL_WORK)/netcheck NETCHECK_COPIES=build/netcheck/final bash tests/checks/netcheck.sh
+NETCHECK_PASS = ^netcheck: [0-9]* passed, 0 failed$$
+
+.PHONY: signoff signoff-ra signoff-top flat-timing final-checks $(FINAL_CHECKS)
+
+signoff:
+	+@$(call run_steps,signoff,$(SIGNOFF_STEPS))
+
+# The verdict SIGNOFF OPEN exits 0, so only FAIL and ERROR stop here
+signoff-ra:
+	$(SIGNOFF) run signoff/bira_ra.toml -j $(SIGNOFF_CORES) --out build/signoff/bira_ra
+
+signoff-top:
+	$(SIGNOFF) run signoff/hornby_bira.toml -j $(SIGNOFF_CORES) --out build/signoff/hornby_bira
+
+flat-timing:
+	bash scripts/flat_timing.sh
+
+final-checks:
+	+@$(call run_steps,final-checks,$(FINAL_CHECKS))
+
+# Floorplan and scan targets on both routed databases
+final-floorplan-ra:
+	@$(call require,$(FINAL_RA_DB))
+	set -o pipefail; CHECKS_DAMAGED=build/checks/final_bira_ra_damaged.odb \
+	  $(FINAL_FLOORPLAN) bira_ra $(FINAL_RA_DB) | tee $(FINAL_WORK)/floorplan_bira_ra.log
+	@$(call confirm,floorplan_bira_ra.log,^run: PASS)
+
+final-floorplan-top:
+	@$(call require,$(FINAL_TOP_DB) $(FINAL_RA_DB))
+	set -o pipefail; CHECKS_DAMAGED=build/checks/final_hornby_bira_damaged.odb \
+	  $(FINAL_FLOORPLAN) hornby_bira $(FINAL_TOP_DB) --partition-db $(FINAL_RA_DB) \
+	  | tee $(FINAL_WORK)/floorplan_hornby_bira.log
+	@$(call confirm,floorplan_hornby_bira.log,^run: PASS)
+
+# Clamps on the top netlist and their placement
+final-isolation:
+	@$(call require,$(FINAL_TOP_NETLIST) $(FINAL_TOP_DB))
+	set -o pipefail; $(FINAL_NETCHECK) isolation | tee $(FINAL_WORK)/isolation.log
+	@$(call confirm,isolation.log,$(NETCHECK_PASS))
+
+# Power intent against the routed top
+final-upf:
+	@$(call require,$(FINAL_TOP_DB) upf/hornby_bira.upf)
+	set -o pipefail; $(FINAL_NETCHECK) upf | tee $(FINAL_WORK)/upf.log
+	@$(call confirm,upf.log,$(NETCHECK_PASS))
+
+# Four-state simulations with VDD_RA off and through every reset
+final-fourstate:
+	@$(call require,$(FINAL_TOP_NETLIST) $(FINAL_RA_NETLIST))
+	set -o pipefail; $(FINAL_NETCHECK) fourstate | tee $(FINAL_WORK)/fourstate.log
+	@$(call confirm,fourstate.log,$(NETCHECK_PASS))
+
+# Scan shift through every chain of both levels
+final-scan:
+	@$(call require,$(FINAL_TOP_NETLIST) $(FINAL_RA_NETLIST))
+	set -o pipefail; $(FINAL_NETCHECK) scan | tee $(FINAL_WORK)/scan.log
+	@$(call confirm,scan.log,$(NETCHECK_PASS))
