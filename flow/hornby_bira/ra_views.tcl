@@ -35,7 +35,8 @@ if { $tree } {
   set_propagated_clock [all_clocks]
 }
 
-# Estimate wires once cells are placed
+# Read the extracted parasitics of a routed partition, or estimate wires once
+# cells are placed
 set placed 0
 foreach inst [[ord::get_db_block] getInsts] {
   if { [[$inst getMaster] getType] eq "CORE" && [$inst isPlaced] } {
@@ -44,8 +45,20 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 source $::env(PLATFORM_DIR)/setRC.tcl
-if { $placed } {
+set spef [file rootname $source].spef
+if { [file exists $spef] } {
+  read_spef $spef
+} elseif { $placed } {
   estimate_parasitics -placement
+}
+file mkdir $views
+
+# Record the mean clock arrival at the partition's registers, from which the
+# top's tree is delayed to match
+if { $tree } {
+  set arrival [open $views/bira_ra_clock_$corner.txt w]
+  puts $arrival [dict get [lindex [::clock_arrival::measure clk] 2] $corner]
+  close $arrival
 }
 
 # The top's tree supplies the clock, so the view keeps no source latency.
