@@ -7,12 +7,18 @@ SIGNOFF_CORES ?= 8
 
 include flow/bira_ra/rules.mk
 include flow/hornby_bira/rules.mk
+include flow/signoff.mk
 
-.PHONY: test model-test vectors unit-test bench bench-ra bench-top mutants early early-ra early-top \
+.PHONY: test test-all model-test vectors unit-test bench bench-ra bench-top mutants early early-ra early-top \
         floorplan-check place synth signoff clean
 
 # Continuous integration
-test: model-test bench ci-ra-place early floorplan-check
+# Run the benches of both levels and the partition's placement side by
+# side, five cores each, so that the 15 cores are used without overloading.
+test:
+	$(MAKE) --no-print-directory -j3 --output-sync=target test-all SIGNOFF_CORES=5 NUM_CORES=5
+
+test-all: model-test bench ci-ra-place early floorplan-check
 
 # Reference model
 model-test:
@@ -31,7 +37,7 @@ unit-test:
 	$(PYTHON) tests/unit/top/run.py
 
 # Testbench, coverage and mutants on the RTL
-BENCH_CHECKS ?= lock,design,bench,mutants
+BENCH_CHECKS ?= lock,design,bench,coverage,mutants
 
 bench: bench-ra bench-top
 

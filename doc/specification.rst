@@ -407,9 +407,12 @@ Floorplan
 The outline is a 1.5:1 rectangle at about 53% utilization of standard cells and macros over the core. The eleven macros
 take about 13,900 um2 (eight fakeram7_64x256 of 33.25 x 46.8 um, two fakeram7_256x34 of 8.93 x 42.0 um and one
 fakeram_256x64 of 16.72 x 42.0 um). The plan's first outline of about 240 by 160 um assumed 48,000 cells. The placed
-partition at three engines holds 8,994 um2 of cells and 13,199 um2 of macros, so its core is 242.2 by 175.5 um
-(52.2%) and its outline 244.4 by 177.7 um. The top's outline is then 279.2 by 188.0 um (1.49:1), with a 32.6 um west
-column and an 8.1 um north strip. The outline is fixed from the measured area at RTL freeze. Signals use M1 to M7, and M8
+partition at three engines holds 8,999 um2 of cells and 13,199 um2 of macros, so its core is 236.9 by 172.0 um (54.5%)
+and its outline 239.058 by 174.15 um. The top's outline is then 273.834 by 183.33 um (50,202 um2, 1.49:1), with a
+32.6 um west column and a 7.0 um north strip. With the top's own 1,111 um2 of cells and the image SRAM counted, the
+cells and macros fill 48.8% of the top's core, because the column and the strip hold little logic.
+
+The outline is frozen with the RTL (see RTL freeze below). Signals use M1 to M7, and M8
 and M9 carry only power.
 
 The always-on region is a column about 30 um wide at the west end and a strip about 6 to 8 um tall under the north-edge
@@ -544,3 +547,29 @@ and checks every output against the model's vectors in ``tests/cases/``. Its wor
 ingress latency, then streams all eight channels while the engines analyse earlier memories and the compressor writes
 (the peak window for power and IR drop), then analyses a ring of worst-case memories. It prints ``ingress_latency_max``,
 ``memory_cycles_max``, ``cycles_per_memory``, ``engines`` and the ingress rate held during the peak window.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 70d0ff9, the last one to change ``rtl/``. From then on an RTL change needs a reason from a
+report, a review finding or a failing test, and that reason is given in the commit message and in the review table. The
+outline is frozen with it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Die (um)
+     - Die area (um2)
+     - Core (um)
+     - Utilization at placement
+   * - ``hornby_bira``
+     - 273.834 x 183.33
+     - 50,202
+     - 1.08 to 272.754 by 1.08 to 182.25
+     - 48.8% of cells and macros, the partition counted by its contents
+   * - ``bira_ra``
+     - 239.058 x 174.15
+     - 41,632
+     - 236.9 x 172.0
+     - 54.5%

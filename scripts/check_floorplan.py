@@ -22,6 +22,8 @@ MAX_SIGNAL_LAYER = "M7"
 
 FLOP = re.compile(r"^(DFF|SDF|ASYNC_DFF)")
 REPEATER = re.compile(r"^(BUF|HB|INV|CKINV)")
+BUFFER = re.compile(r"^(BUF|HB)")
+AND2 = re.compile(r"^AND2x")
 CLOCK_GATE = re.compile(r"^ICG")
 VT_SUFFIX = re.compile(r"_ASAP7_75t_(SL|L|R)$")
 
@@ -42,6 +44,9 @@ LEVELS = {
             ("TAP", re.compile(r"^u_tap/")),
             ("ISO", re.compile(r"^u_cfg/iso_flop")),
             ("RA_RESET", re.compile(r"^u_cfg/ra_reset_flop")),
+            ("rst_n sync", re.compile(r"^u_clk_reset/first(\$|$)")),
+            ("cfg_rst_n sync", re.compile(r"^u_cfg_reset/first(\$|$)")),
+            ("trst_n sync", re.compile(r"^u_tap_clk/u_trst_sync/stage\\?\[[01]\\?\](\$|$)")),
         ],
     },
 }
@@ -720,16 +725,45 @@ def check_wire_layers(block):
 
 # Scan chains
 
-def loads_through_repeaters(net, clamps=False):
-    """Return the flop SI pins, block pins and output ports that a net reaches through repeaters."""
+def from_test_mode(net):
+    """Whether a net is the test_mode input, directly or through buffers."""
+    for _ in range(32):
+        if net is None:
+            return False
+        if any(bterm.getName() == "test_mode" and bterm.getIoType() == "INPUT" for bterm in net.getBTerms()):
+            return True
+        driver = net.getFirstOutput()
+        if driver is None or not BUFFER.match(driver.getInst().getMaster().getName()):
+            return False
+        net = driver.getInst().findITerm("A").getNet()
+    return False
+
+
+def is_test_gate(iterm):
+    """Whether a pin is the data input of an AND2 whose other input is test_mode."""
+    inst = iterm.getInst()
+    if not AND2.match(inst.getMaster().getName()):
+        return False
+    others = [other for other in inst.getITerms()
+              if other.isInputSignal() and other.getMTerm().getName() != iterm.getMTerm().getName()]
+    return len(others) == 1 and not from_test_mode(iterm.getNet()) and from_test_mode(others[0].getNet())
+
+
+def loads_through_repeaters(net, clamps=False, test_gates=False):
+    """Return the flop SI pins, block pins and output ports that a net reaches through repeaters.
+
+    With test_gates the search also crosses an AND2 with test_mode, and what
+    lies behind one is returned with its kind marked as gated.
+    """
     found = []
-    pending = [net]
+    pending = [(net, False)]
     seen = set()
     while pending:
-        current = pending.pop()
+        current, gated = pending.pop()
         if current is None or current.getId() in seen:
             continue
         seen.add(current.getId())
+        prefix = "gated " if gated else ""
         for iterm in current.getITerms():
             if iterm.isOutputSignal():
                 continue
@@ -738,16 +772,20 @@ def loads_through_repeaters(net, clamps=False):
             pin = iterm.getMTerm().getName()
             if is_flop(inst):
                 if pin == "SI":
-                    found.append(("flop", inst))
+                    found.append((prefix + "flop", inst))
             elif inst.getMaster().isBlock():
-                found.append(("block", iterm))
+                found.append((prefix + "block", iterm))
             elif REPEATER.match(master) or (clamps and inst.getName().startswith("u_iso/")):
                 output = inst.getFirstOutput()
                 if output is not None:
-                    pending.append(output.getNet())
+                    pending.append((output.getNet(), gated))
+            elif test_gates and not gated and is_test_gate(iterm):
+                output = inst.getFirstOutput()
+                if output is not None:
+                    pending.append((output.getNet(), True))
         for bterm in current.getBTerms():
             if bterm.getIoType() == "OUTPUT":
-                found.append(("port", bterm))
+                found.append((prefix + "port", bterm))
     return found
 
 
@@ -797,15 +835,21 @@ def trace_chains(block, level):
         members = []
         net = scan_in.getNet()
         while True:
-            targets = [(kind, item) for kind, item in loads_through_repeaters(net)
-                       if kind == "flop" or (kind == "port" and item.getName().startswith("scan_out"))]
+            # The top's chains end on an AND with test_mode, which is crossed
+            # only on the way to a scan_out port
+            targets = [(kind, item) for kind, item in loads_through_repeaters(net, test_gates=level == "hornby_bira")
+                       if kind in ("flop", "gated flop")
+                       or (kind in ("port", "gated port") and item.getName().startswith("scan_out"))]
             if len(targets) != 1:
                 place = members[-1].getName() if members else f"scan_in[{index}]"
                 problems.append((index, f"chain {index} splits or stops after {place} "
                                         f"({len(targets)} next elements)"))
                 break
             kind, item = targets[0]
-            if kind == "port":
+            if kind == "gated flop":
+                problems.append((index, f"chain {index} reaches {item.getName()} through a test_mode gate"))
+                break
+            if kind in ("port", "gated port"):
                 if item.getName() != f"scan_out[{index}]":
                     problems.append((index, f"chain {index} ends at {item.getName()}"))
                 break

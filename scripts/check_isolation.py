@@ -231,10 +231,10 @@ def check_netlist(report, netlist, partition, iso_instance):
     return list(clamps)
 
 
-def check_placement(report, database, clamps, partition):
+def check_placement(report, database, clamps, partition, work):
     """Run the placement part in OpenROAD and collect its results."""
-    clamp_file = os.path.join(WORK, "isolation_clamps.json")
-    result_file = os.path.join(WORK, "isolation_placement.json")
+    clamp_file = os.path.join(work, "isolation_clamps.json")
+    result_file = os.path.join(work, "isolation_placement.json")
     with open(clamp_file, "w") as handle:
         json.dump(clamps, handle)
     if os.path.exists(result_file):
@@ -352,6 +352,7 @@ def main():
     parser.add_argument("--top", default="hornby_bira")
     parser.add_argument("--partition", default="u_ra")
     parser.add_argument("--iso", default="u_iso", help="instance that holds the clamps")
+    parser.add_argument("--work", default=os.path.relpath(WORK, ROOT), help="folder for intermediate files")
     parser.add_argument("--placement", help=argparse.SUPPRESS)
     parser.add_argument("--clamps", help=argparse.SUPPRESS)
     parser.add_argument("--result", help=argparse.SUPPRESS)
@@ -362,10 +363,12 @@ def main():
     report = Report()
     if not arguments.netlist:
         parser.error("a netlist is required")
+    work = os.path.join(ROOT, arguments.work)
+    os.makedirs(work, exist_ok=True)
     print(f"isolation: reading {arguments.netlist}", flush=True)
     clamps = []
     try:
-        netlist = netlist_graph.read([arguments.netlist], arguments.top, WORK)
+        netlist = netlist_graph.read([arguments.netlist], arguments.top, work)
         print(f"isolation: {len(netlist.cells)} cells in {arguments.top}", flush=True)
         clamps = check_netlist(report, netlist, arguments.partition, arguments.iso)
     except netlist_graph.NetlistError as error:
@@ -378,7 +381,7 @@ def main():
         elif not clamps:
             report.result("placement", False, "no clamps from the netlist to look for")
         else:
-            check_placement(report, arguments.db, clamps, arguments.partition)
+            check_placement(report, arguments.db, clamps, arguments.partition, work)
 
     print(f"isolation: {report.passed} passed, {report.failed} failed", flush=True)
     return 0 if report.failed == 0 else 1

@@ -17,8 +17,11 @@ SCAN_FLOP = re.compile(r"^SDF")
 SINGLE_INPUT = re.compile(r"^(BUF|HB|INV|CKINV|CKBUF)")
 INVERTING = re.compile(r"^(INV|CKINV)")
 CLAMP_CELL = re.compile(r"^(AND2|OR2)x\d+_ASAP7")
+BUFFER = re.compile(r"^(BUF|HB)")
 SHIFT_PERIOD_PS = 10000
 PATTERN_TAIL = 128
+FLOP_MODULE = re.compile(r"^module (DFF|SDF)\w* ", re.MULTILINE)
+FLOP_OUTPUT = re.compile(r"^(\s*)buf \((Q|QN), ", re.MULTILINE)
 
 
 class Report:
@@ -32,6 +35,33 @@ class Report:
         else:
             self.failed += 1
         print(f"{'PASS' if ok else 'FAIL'} {name}: {text}", flush=True)
+
+
+def delayed_kit_models(work):
+    """The kit's cell models with a 10 ps clock to output on every flop."""
+    # Delay the flop outputs, because the kit's flops switch in zero time and
+    # behind a clock tree a flop two buffers further from the root would take
+    # its neighbour's new value at the same edge.
+    models = []
+    delayed = 0
+    for path in netlist_graph.kit_models():
+        with open(path) as handle:
+            text = handle.read()
+        if not FLOP_MODULE.search(text):
+            models.append(path)
+            continue
+        parts = re.split(r"(?=^module )", text, flags=re.MULTILINE)
+        for index, part in enumerate(parts):
+            if FLOP_MODULE.match(part):
+                parts[index], count = FLOP_OUTPUT.subn(r"\1buf #0.01 (\2, ", part)
+                delayed += count
+        output = os.path.join(work, os.path.basename(path))
+        with open(output, "w") as handle:
+            handle.write("".join(parts))
+        models.append(output)
+    if delayed == 0:
+        raise netlist_graph.NetlistError("no flop output found in the kit's models")
+    return models
 
 
 def write_stitched_netlist(database, work):
@@ -57,6 +87,25 @@ def chain_ports(netlist):
     if len(inputs) != len(outputs):
         raise netlist_graph.NetlistError("scan_in and scan_out differ in width")
     return list(zip(inputs, outputs))
+
+
+def test_mode_gate(netlist, cell):
+    """The data pin of an AND2 whose other input is test_mode through buffers, else None."""
+    if not netlist.types[cell].startswith("AND2"):
+        return None
+    pins = netlist.input_pins(cell)
+    if len(pins) != 2:
+        return None
+    for data, enable in (pins, pins[::-1]):
+        bits = netlist.pin_bits(cell, enable)
+        for _ in range(16):
+            driver = netlist.driver(bits[0]) if bits else None
+            if driver is None or driver[0] == "port" or not BUFFER.match(netlist.types[driver[0]]):
+                break
+            bits = netlist.pin_bits(driver[0], netlist.input_pins(driver[0])[0])
+        if driver == ("port", "test_mode"):
+            return data
+    return None
 
 
 def trace_chain(netlist, chain, scan_in_bit, scan_out_bit):
@@ -91,6 +140,9 @@ def trace_chain(netlist, chain, scan_in_bit, scan_out_bit):
             # Partition chains cross the output clamps, which test mode holds open
             # with the data on pin A.
             bit = netlist.pin_bits(cell, "A")[0]
+        elif data_pin := test_mode_gate(netlist, cell):
+            # The top's chains end on an AND with test_mode, which shift holds at 1
+            bit = netlist.pin_bits(cell, data_pin)[0]
         elif kind.startswith("bira_"):
             return flops, inversions, f"enters {cell} ({kind}), whose netlist was not given"
         else:
@@ -247,7 +299,7 @@ def main():
             for cycle in range(cycles):
                 handle.write("".join(sent[chain][cycle] for chain in reversed(range(len(ports)))) + "\n")
         bench = write_bench(netlist, len(ports), cycles, work)
-        samples = simulate(bench, [verilog] + models + netlist_graph.kit_models(), work)
+        samples = simulate(bench, [verilog] + models + delayed_kit_models(work), work)
 
         # Compare each chain against its traced length and inversion
         for chain, (flops, inversions, fault) in enumerate(traces):

@@ -55,3 +55,14 @@ model = ["rtl/models/fakeram_256x64.sv"]
 workload = "test=workload"
 from_ns = "peak_start_ns"
 to_ns = "peak_end_ns"
+
+# coverage exclusions
+[[coverage.exclude]]
+module = "bira_compress"
+text = ["default: begin"]
+reason = "state is reset to IDLE and only loaded with the five named codes, so codes 5 to 7 never occur"
+
+[[coverage.exclude]]
+module = "bira_engine"
+text = ["default: next_phase = IDLE;"]
+reason = "phase is reset to IDLE and only loaded from next_phase, which always holds one of the six named codes, so codes 6 and 7 never occur"

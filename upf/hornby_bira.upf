@@ -34,15 +34,42 @@ add_pst_state ra_off -pst hornby_bira_pst -state {ON OFF GND}
 
 # Isolation of every u_ra output
 # The clamps already exist as AND2 cells in u_iso, so no tool inserts any.
-# iso_clk is the clk copy of CTRL.ISO, and the clamps hold their outputs at 0
-# while it is 1.
+# Every clamp is enabled by a clk register that holds 0 while CTRL.ISO is set,
+# so each strategy names the enable net of its clamps with sense low. Each
+# ready clamp has a register of its own beside it, and the core register
+# drives the other clamps, ORed with test_mode for the scan outputs.
 set_isolation iso_ra -domain PD_RA \
   -applies_to outputs \
   -clamp_value 0 \
-  -isolation_signal iso_clk \
-  -isolation_sense high \
+  -isolation_signal u_iso/pass \
+  -isolation_sense low \
   -isolation_power_net VDD \
   -isolation_ground_net VSS \
   -location parent
 
-use_interface_cell ra_clamps -domain PD_RA -strategy iso_ra -lib_cells {AND2x2_ASAP7_75t_R}
+set_isolation iso_scan -domain PD_RA \
+  -elements {u_ra/scan_out} \
+  -applies_to outputs \
+  -clamp_value 0 \
+  -isolation_signal u_iso/scan_pass \
+  -isolation_sense low \
+  -isolation_power_net VDD \
+  -isolation_ground_net VSS \
+  -location parent
+
+set ready_strategies {}
+foreach index {0 1 2 3 4 5 6 7} {
+  set_isolation iso_ready_$index -domain PD_RA \
+    -elements [list u_ra/in_ready\[$index\]] \
+    -applies_to outputs \
+    -clamp_value 0 \
+    -isolation_signal u_iso/ready_pass\[$index\] \
+    -isolation_sense low \
+    -isolation_power_net VDD \
+    -isolation_ground_net VSS \
+    -location parent
+  lappend ready_strategies iso_ready_$index
+}
+
+use_interface_cell ra_clamps -domain PD_RA -strategy [list iso_ra iso_scan {*}$ready_strategies] \
+  -lib_cells {AND2x2_ASAP7_75t_R}

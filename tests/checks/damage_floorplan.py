@@ -97,6 +97,26 @@ def main():
     else:
         print("damage: no stitched flop, scan chains left alone")
 
+    # Gate the last gated scan output with scan_en instead of test_mode
+    test_mode = block.findBTerm("test_mode")
+    scan_en = block.findBTerm("scan_en")
+    gated = []
+    for bterm in block.getBTerms():
+        net = bterm.getNet()
+        driver = net.getFirstOutput() if net is not None and bterm.getName().startswith("scan_out") else None
+        if driver is None or not driver.getInst().getMaster().getName().startswith("AND2"):
+            continue
+        for iterm in driver.getInst().getITerms():
+            if iterm.isInputSignal() and test_mode is not None and iterm.getNet() == test_mode.getNet():
+                gated.append((bterm.getName(), iterm))
+    if gated and scan_en is not None:
+        port, iterm = sorted(gated, key=lambda item: item[0])[-1]
+        iterm.disconnect()
+        iterm.connect(scan_en.getNet())
+        print(f"damage: the gate before {port} takes scan_en instead of test_mode")
+    else:
+        print("damage: no scan output gated with test_mode, gates left alone")
+
     odb.write_db(database, output)
     print(f"damage: wrote {os.path.relpath(output, ROOT)}")
     return 0

@@ -128,11 +128,11 @@ def damage_placement(source, output):
 
 
 def damage_upf(source, output):
-    """Clamp to 1, name a net that does not exist, and drop the off state of VDD_RA."""
+    """Clamp to 1, name a net that enables no clamp, and drop the off state of VDD_RA."""
     with open(source) as handle:
         text = handle.read()
     edits = [("-clamp_value 0", "-clamp_value 1"),
-             ("-isolation_signal iso_clk", "-isolation_signal iso_sync"),
+             ("-isolation_signal u_iso/pass", "-isolation_signal iso_sync"),
              (" -state {OFF off}", "")]
     for old, new in edits:
         if old not in text:

@@ -8,9 +8,11 @@ level=${1:-bira_ra}
 database=${2:-build/$level/placed.odb}
 shift $(( $# < 2 ? $# : 2 ))
 options=("$@")
-work=build/checks
-damaged=$work/${level}_damaged.odb
-mkdir -p "$work"
+work=${CHECKS_WORK:-build/checks}
+mkdir -p "$work" build/checks
+
+# The damage script writes only into build/checks
+damaged=${CHECKS_DAMAGED:-build/checks/${level}_damaged.odb}
 
 check() {
   openroad -python -exit -no_splash scripts/check_floorplan.py "$level" --db "$1" "${options[@]}" 2>&1 \

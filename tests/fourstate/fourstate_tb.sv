@@ -351,8 +351,19 @@ module fourstate_tb;
   logic [FLOP_COUNT-1:0] known_at_off = '0;
   int flop_turns = 0;
 
+  // Test bit by bit, because Icarus 13 found $isunknown(flop_state & known_at_off)
+  // true in cycles where every masked bit was known.
+  function automatic bit any_unknown(input logic [FLOP_COUNT-1:0] value, input logic [FLOP_COUNT-1:0] mask);
+    for (int i = 0; i < FLOP_COUNT; i++) begin
+      if (mask[i] === 1'b1 && value[i] !== 1'b0 && value[i] !== 1'b1) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
   always @(negedge clk) begin
-    if (watch_all && $isunknown(flop_state & known_at_off)) begin
+    if (watch_all && any_unknown(flop_state, known_at_off)) begin
       if (flop_turns == 0) begin
         for (int i = 0; i < FLOP_COUNT; i++) begin
           if (known_at_off[i] && $isunknown(flop_state[i])) begin

@@ -11,6 +11,7 @@ ROOT = os.path.dirname(os.path.dirname(os.path.dirname(os.path.abspath(__file__)
 sys.path.insert(0, os.path.join(ROOT, "scripts"))
 
 import netlist_graph  # noqa: E402
+import scan_shift  # noqa: E402
 
 HERE = os.path.join(ROOT, "tests", "fourstate")
 TOP_NETLIST = "build/hornby_bira/results/asap7/hornby_bira/base/1_2_yosys.v"
@@ -113,7 +114,7 @@ def main():
         flops, images = write_probes(top, os.path.join(work, "fourstate_probes.svh"))
         print(f"fourstate: {flops} flops and {images} image SRAM in the top", flush=True)
         common = [top_verilog, os.path.join(ROOT, "rtl", "models", f"{IMAGE_MACRO}.sv")]
-        common += netlist_graph.kit_models()
+        common += scan_shift.delayed_kit_models(work)
 
         # VDD_RA off: the partition is a stub with unknown outputs
         if "isolation" in runs:
