@@ -26,7 +26,7 @@ set_case_analysis 0 [get_ports scan_en]
 # Hold every clamp enable at 0, as ISO leaves it before VDD_RA is switched off. Each clamp then holds its output at 0, so
 # no path out of the unpowered partition is timed. The clamp pins are named because the enable registers beside the
 # clamps are several and their cell names follow synthesis.
-set_case_analysis 0 [get_pins {u_iso/g_*/B}]
+set_case_analysis 0 [get_pins {u_iso/g_*.u_clamp/B}]
 
 # Boundary drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]

@@ -171,5 +171,5 @@ if [ "$negatives" -gt 0 ]; then
   echo "flat_timing: FAIL negative slack in $negatives of ${#modes[@]}x${#corners[@]} runs; see $table"
   exit 1
 fi
-echo "flat_timing: PASS every mode and corner has positive slack; see $table"
+echo "flat_timing: PASS no negative slack in any mode or corner; see $table"
 exit 0

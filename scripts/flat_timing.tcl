@@ -95,6 +95,7 @@ puts $out "Flat timing of hornby_bira, mode $mode, corner $corner\n"
 puts $out "Parasitic annotation\n$annotation"
 close $out
 set missing {}
+set unloaded 0
 set section ""
 set listed 0
 set expected 0
@@ -117,6 +118,8 @@ foreach line [split $annotation \n] {
     }
     if { [llength [get_fanout -from $pin -flat -pin_levels 1]] > 1 } {
       lappend missing "$section $name"
+    } else {
+      incr unloaded
     }
   } elseif { [regexp {^  \S+$} $line] && $section eq "partially unannotated" } {
   } elseif { $line ne "" } {
@@ -135,6 +138,7 @@ if { [llength $missing] > 0 } {
   }
   error "[llength $missing] drivers with loads lack parasitics"
 }
+step "every loaded net annotated, $unloaded drivers without load skipped"
 
 # Read the mode's constraints with the clocks propagated
 step "reading $constraints"
