@@ -78,3 +78,63 @@ macros.
      - not run
      - as placed
      - 2026-12-20-ra-first-global-route.rst
+   * - clock tree, SRAMs on the nearest ungated leaf
+     - bira_ra
+     - clock tree
+     - +20.0
+     - 0
+     - -150.9 after 8,895 buffers, stopped
+     - not run
+     - not run
+     - +3.9% cells
+     - 2026-12-20-ra-clock-tree.rst
+   * - clock tree, SRAMs at the clock gates' input through own buffers
+     - bira_ra
+     - clock tree
+     - +23.3
+     - 0
+     - +5.3 (7,840 buffers)
+     - not run
+     - not run
+     - +2.5% cells
+     - 2026-12-20-ra-clock-tree.rst
+   * - global and detailed route
+     - bira_ra
+     - detailed route
+     - +0.12 (global route)
+     - 0
+     - -1.86 (global route)
+     - 0 (23.1% used)
+     - 0 after 7 iterations
+     - 639,645 um of wire
+     - 2026-12-20-first-route.rst
+   * - clock tree, partition on clk, tree builder's insertion delay
+     - hornby_bira
+     - clock tree
+     - -183.7
+     - -58,316
+     - stopped at the buffer limit
+     - not run
+     - not run
+     - trial placement
+     - 2026-12-20-top-clock-tree.rst
+   * - clock tree, partition at the root, top tree delayed 13 buffers
+     - hornby_bira
+     - clock tree
+     - met
+     - 0
+     - -15.0 (1,056 buffers)
+     - not run
+     - not run
+     - trial placement
+     - 2026-12-20-top-clock-tree.rst
+   * - clock tree, global and detailed route, 12 delay buffers
+     - hornby_bira
+     - detailed route
+     - +0.008 (global route)
+     - 0
+     - -10.7 (global route)
+     - 0 (7.6% used)
+     - 0 after 5 iterations
+     - 55,077 um of wire
+     - 2026-12-20-first-route.rst

@@ -1,4 +1,4 @@
-include = "signoff/hornby_bira.limits.toml"
+include = ["signoff/hornby_bira.limits.toml", "signoff/hornby_bira.sources.toml"]
 design = "design.json"
 
 # flow results

@@ -50,10 +50,9 @@ ra-final: ra-route
 	cp $(RA_RESULTS)/6_final.odb $(RA_WORK)/final.odb
 	$(MAKE) --no-print-directory -f $(RA_ROOT)/flow/bira_ra/rules.mk ra-image
 
-# Picture of the routed layout
+# Picture of the routed layout, from the final report
 ra-image:
-	QT_QPA_PLATFORM=offscreen $(PYTHON_EXE) $(RA_ROOT)/flow/scripts/layout_image.py $(RA_RESULTS)/6_final.gds \
-	  $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp $(RA_WORK)/routed.png
+	cp $(RA_REPORTS)/final_all.webp.png $(RA_WORK)/routed.png
 
 # Timing at the slow corner, pictures, and the placement checks
 ra-report:

@@ -58,10 +58,9 @@ top-final: top-route
 	$(TOP_ORFS) finish TOP_RA_VIEWS=$(TOP_RA_VIEWS)
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) top-image
 
-# Picture of the routed layout
+# Picture of the routed layout, from the final report
 top-image:
-	QT_QPA_PLATFORM=offscreen $(PYTHON_EXE) $(TOP_ROOT)/flow/scripts/layout_image.py $(TOP_RESULTS)/6_final.gds \
-	  $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp $(TOP_WORK)/routed.png
+	cp $(TOP_REPORTS)/final_all.webp.png $(TOP_WORK)/routed.png
 
 # Bump feed points of the sign-off configuration, written by top-report
 top-sources:

@@ -66,10 +66,19 @@ The test command, which CI runs through `.ci/run`:
 
     make test
 
-It runs the reference model's self-test, `signoff run --only lock,design,bench,mutants` at both levels, the partition's
-flow through global placement with its constraint, macro and supply checks, `signoff run --early` at both levels, and the
-floorplan and scan target check with its negative test. On a clean clone it took 27 minutes on this 15-core machine,
-of which the benches and mutants of both levels took 14; the aim of 20 minutes is not met yet.
+It runs the reference model's self-test, `signoff run --only lock,design,bench,coverage,mutants` at both levels, the
+partition's flow through global placement with its constraint, macro and supply checks, `signoff run --early` at both
+levels, and the floorplan and scan target check with its negative test. The benches of the two levels and the
+partition's placement run side by side, five cores each. On a clean clone at commit 25ce885 it took 23.0 minutes on this
+15-core machine while two layout runs shared it; the aim is 20 minutes.
 
-Other targets: `make unit-test` (unit benches), `make vectors` (regenerate `tests/cases/`), `make ra-place` and
-`make top-place` (each level through placement).
+Other targets:
+
+| Target | What it does |
+|---|---|
+| `make unit-test` | unit benches |
+| `make vectors` | regenerates `tests/cases/` from the reference model |
+| `make ra-final`, `make top-final` | each level from RTL to GDS; the top takes the partition's views from its newest database |
+| `make signoff` | both levels to GDS, `signoff run` at each level, the flat timing and the checks on the final results |
+| `make flat-timing` | timing of both final netlists together in OpenSTA, each mode and corner |
+| `make final-checks` | floorplan and Vt, isolation, UPF, four-state and scan shift checks on the final results |
