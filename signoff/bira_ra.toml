@@ -50,6 +50,24 @@ model = ["rtl/models/fakeram7_256x34.sv"]
 name = "fakeram_256x64"
 model = ["rtl/models/fakeram_256x64.sv"]
 
+# unused bits of the 32-bit register port
+[[allow]]
+what = "constant_output"
+names = ["sts_rdata[24]", "sts_rdata[25]", "sts_rdata[26]", "sts_rdata[27]", "sts_rdata[28]", "sts_rdata[29]", "sts_rdata[30]", "sts_rdata[31]"]
+reason = "no partition status register is wider than 24 bits, so the top byte of sts_rdata reads 0"
+
+[[allow]]
+what = "unread_input"
+names = ["ctl_wdata[3]", "ctl_wdata[4]", "ctl_wdata[5]", "ctl_wdata[6]", "ctl_wdata[7]", "ctl_wdata[11]", "ctl_wdata[12]", "ctl_wdata[13]", "ctl_wdata[14]", "ctl_wdata[15]", "ctl_wdata[16]", "ctl_wdata[17]", "ctl_wdata[18]", "ctl_wdata[19]", "ctl_wdata[20]", "ctl_wdata[21]", "ctl_wdata[22]", "ctl_wdata[23]", "ctl_wdata[24]", "ctl_wdata[25]", "ctl_wdata[26]", "ctl_wdata[27]", "ctl_wdata[28]", "ctl_wdata[29]", "ctl_wdata[30]", "ctl_wdata[31]"]
+reason = "the partition's writable fields take ctl_wdata bits 2:0 and 10:8 only (COMMAND, the rings of RANGE and the clear bits of RA_ERROR)"
+
+# scan added in the layout
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped and stitched by location in the layout; the RTL ties scan_out to 0 and leaves scan_in unread"
+
 # peak window of the top level's workload run
 [power]
 workload = "test=workload"

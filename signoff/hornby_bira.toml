@@ -40,6 +40,86 @@ model = ["rtl/models/fakeram7_256x34.sv"]
 name = "fakeram_256x64"
 model = ["rtl/models/fakeram_256x64.sv"]
 
+# scan added in the layout
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the top's scan flops are swapped and stitched by location in the layout, and its chains end on an AND with test_mode; the RTL ties scan_out[18:16] to 0 and leaves scan_in[18:16] unread"
+
+# clock-domain crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cfg.bridge_toggle", "u_cfg_clk.bridge_ack_toggle", "u_tap.fuse_toggle", "u_tap_clk.fuse_ack_toggle"]
+reason = "request and acknowledge toggles of the register bridge and of the TAP image access, each into a two-flop synchronizer in the receiving clock"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cfg.iso_flop", "u_cfg.ra_reset_flop"]
+reason = "ISO and RA_RESET enter clk through two-flop synchronizers that the clk reset sets to 1, so the clamps, ready and the partition reset follow from one clk edge (review R4)"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cfg_reset.third"]
+to = ["u_cfg_clk.u_cfg_reset_sync.stage*"]
+reason = "the register port logic reset enters clk as a level through a two-flop synchronizer, so the clk side ignores the request toggle while cfg_clk is in reset and for four cycles after (review D1)"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cfg.bridge_write", "u_cfg.bridge_index", "u_cfg.bridge_wdata"]
+gated_by = ["u_cfg.bridge_toggle"]
+reason = "request fields are loaded only at launch and held until the acknowledge returns, and clk captures them only when the synchronized request toggle starts an access"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cfg_clk.bridge_rdata"]
+gated_by = ["u_cfg_clk.bridge_ack_toggle"]
+reason = "read data is loaded in the same clk edge that flips the acknowledge toggle, and cfg_clk captures it only when the synchronized acknowledge ends a pending access"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_tap.fuse_write", "u_tap.fuse_addr", "u_tap.fuse_wdata"]
+gated_by = ["u_tap.fuse_toggle"]
+reason = "image access fields are loaded in Update-DR only while no access is pending, and clk captures them only when the synchronized request toggle starts an access"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_tap_clk.fuse_rdata"]
+gated_by = ["u_tap_clk.fuse_ack_toggle"]
+reason = "the image word is loaded in the same clk edge that flips the acknowledge toggle, and Capture-DR takes it only when the synchronized acknowledge shows no access pending, else 0"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "cfg_rst_n"]
+to = ["u_clk_reset.first", "u_cfg_reset.first"]
+modes = ["func", "ra_off"]
+reason = "three-flop reset synchronizers with only the first stage cleared asynchronously, and ready or acknowledge cleared from stage two (review D4)"
+
+[[crossing]]
+scheme = "reset"
+from = ["trst_n"]
+to = ["u_tap_clk.u_trst_sync.stage*"]
+modes = ["func", "ra_off"]
+reason = "trst_n sets both flops of the remote reset synchronizer at once and is released through them into clk, which holds off TAP requests (review D1)"
+
+[[crossing]]
+scheme = "other"
+from = ["cfg_rst_n"]
+to = ["u_cfg.iso_flop", "u_cfg.ra_reset_flop"]
+reason = "cfg_rst_n sets ISO and RA_RESET directly so that a register port reset isolates the partition with cfg_clk stopped (review R4). The set is released while the register port logic is still held in reset, so the data input equals the output and recovery is harmless"
+
+[[crossing]]
+scheme = "other"
+from = ["trst_n"]
+to = ["u_tap.state", "u_tap.ir_shift", "u_tap.instruction", "u_tap.fuse_toggle", "u_tap.tdo", "u_tap.tdo_en"]
+reason = "IEEE 1149.1 TRST clears the TAP controller, instruction, request toggle and TDO directly, with TCK possibly stopped and no release synchronizer (review R5). TMS is held high while trst_n rises, as IEEE 1149.1 expects, so the controller stays in Test-Logic-Reset and every cleared flop has its data input equal to its output at release"
+
+[[crossing]]
+scheme = "static"
+from = ["u_ra.sts_rdata[24]", "u_ra.sts_rdata[25]", "u_ra.sts_rdata[26]", "u_ra.sts_rdata[27]", "u_ra.sts_rdata[28]", "u_ra.sts_rdata[29]", "u_ra.sts_rdata[30]", "u_ra.sts_rdata[31]"]
+to = ["u_cfg_clk.bridge_rdata*"]
+reason = "every partition status register is at most 24 bits wide, so bira_ra drives sts_rdata[31:24] from tie-low cells and its timing view has no arc for them"
+
 # peak window of the workload run
 [power]
 workload = "test=workload"
