@@ -138,3 +138,13 @@ macros.
      - 0 after 5 iterations
      - 55,077 um of wire
      - 2026-12-20-first-route.rst
+   * - first whole sign-off runs, then the second with the misses listed
+     - both
+     - sign-off
+     - bira_ra -0.3, top -118.6
+     - see record
+     - bira_ra -7.2, top -54.4
+     - 0
+     - 0 (router), deck clean on its windows
+     - bira_ra 57.2%, top 51.3%
+     - 2026-12-20-first-signoff.rst
