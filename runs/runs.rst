@@ -145,6 +145,6 @@ macros.
      - see record
      - bira_ra -7.2, top -54.4
      - 0
-     - 0 (router), deck clean on its windows
+     - router 0; deck: bira_ra 0, top 99 (M6.W.2)
      - bira_ra 57.2%, top 51.3%
      - 2026-12-20-first-signoff.rst

@@ -1,0 +1,43 @@
+name,figure,value
+bira_ra,bench_cycles_per_memory,10.828
+bira_ra,bench_engines,3
+bira_ra,bench_ingress_latency_max,5
+bira_ra,bench_ingress_rate_pct,39.71
+bira_ra,bench_memory_cycles_max,30
+bira_ra,bench_peak_end_ns,2952
+bira_ra,bench_peak_memories,83
+bira_ra,bench_peak_start_ns,2119.5
+bira_ra,cell_area_um2,9962.53
+bira_ra,core_area_um2,40744.1
+bira_ra,die_area_um2,41632
+bira_ra,excepted_endpoints,0
+bira_ra,exceptions,4
+bira_ra,hold_slack_ns,-0.007209
+bira_ra,period_ns,1.25
+bira_ra,power_mw,75.0402
+bira_ra,setup_slack_ns,-0.000295
+bira_ra,synth_cells,64576
+bira_ra,timed_endpoints,43346
+bira_ra,wire_length_um,639646
+hornby_bira,bench_cycles_per_memory,10.828
+hornby_bira,bench_engines,3
+hornby_bira,bench_ingress_latency_max,5
+hornby_bira,bench_ingress_rate_pct,39.71
+hornby_bira,bench_memory_cycles_max,30
+hornby_bira,bench_peak_end_ns,2952
+hornby_bira,bench_peak_memories,83
+hornby_bira,bench_peak_start_ns,2119.5
+hornby_bira,cell_area_um2,1219.95
+hornby_bira,core_area_um2,49219.2
+hornby_bira,die_area_um2,50202
+hornby_bira,engine_cycles_per_memory,32.484
+hornby_bira,excepted_endpoints,2408
+hornby_bira,exceptions,43
+hornby_bira,hold_slack_ns,-0.054369
+hornby_bira,max_delays_ns,31.25
+hornby_bira,period_ns,1.25
+hornby_bira,power_mw,82.0202
+hornby_bira,setup_slack_ns,-0.118601
+hornby_bira,synth_cells,7366
+hornby_bira,timed_endpoints,9822
+hornby_bira,wire_length_um,55077.2
