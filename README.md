@@ -57,7 +57,7 @@ ended in SIGNOFF OPEN, because each found one miss that was not yet in `signoff/
 | DRC, LVS, router | clean | bira_ra DRC 0 in 87 of 432 windows, LVS traced clean, 0 router markers; top DRC 99 markers of M6.W.2 in 107 of 532 windows, LVS traced clean, 0 router markers | `signoff run` |
 
 All figures in the table come from the runs of the sign-off configuration of 6786136 (`make flat-timing` and
-`make final-checks` at 88e8953), on the layouts of the flow at 99aa51b.
+`make final-checks` at 9dace35), on the layouts of the flow at 99aa51b.
 
 The main open items, each in `signoff/pending`: `test_mode` has no buffer at either level (slew up to 0.55 ns
 against 0.32 ns), the top's three gated scan outputs have no port buffer, the top was routed against the partition's
