@@ -54,6 +54,18 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 1.0 -nets {VDD VSS}
 add_bump_pairs core {VDD VSS} $core_left $core_bottom $bump_x0 $bump_y0 M9
 
+# A second M9 strap of each net beside the bump column's pair. The column's
+# south end draws its current 50 um north to the nearest bump of each net,
+# and in the last sign-off run most of the 14.2 mV on VSS at the image SRAM
+# lay along that one 3 um strap (M9 reads 0.4 ohm a square). The straps
+# stand 2.5 um beside the pair: pdngen left them out, without a message, at
+# 2.0 um.
+foreach {net side} {VDD -1 VSS 1} {
+  set center [expr { $bump_x0 + $side * 8.0 }]
+  add_pdn_stripe -grid core -layer M9 -width 3.0 -pitch 50.0 \
+    -offset [format %.3f [expr { fmod($center - $core_left + 50.0, 50.0) }]] -nets $net
+}
+
 # Run M8 pairs every 10.8 um, in line with the partition's M8 straps, so
 # that the M5 straps carry current no further than 5.4 um to a stack, and
 # so that the VSS straps of both grids meet end to end.

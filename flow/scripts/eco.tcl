@@ -103,8 +103,11 @@ proc eco_path_stages { path_delay margin } {
         set data [dict exists $data_ports [get_full_name $pin]]
         continue
       }
+      # A register's output starts the data. A clock gate's output is still
+      # the launch clock: counting it as data moved the gated trees' leaf
+      # buffers to other flavors.
       set cell [get_cells -of_objects $pin]
-      if { [regexp {^(DFF|SDF|ASYNC|DHL|DLL|ICG)} [get_property $cell ref_name]] } {
+      if { [regexp {^(DFF|SDF|ASYNC|DHL|DLL)} [get_property $cell ref_name]] } {
         set data 1
         continue
       }
@@ -182,10 +185,18 @@ proc eco_hold_by_flavor { hold_margin setup_guard } {
 # Run the ECO in the fill step, on the routed database: setup by moving
 # cells to faster threshold flavors, then hold by moving cells to the slow
 # flavor. Nothing is added
-# or resized, so the wiring stands. Margins are in ps.
-proc eco_run { setup_margin hold_margin setup_guard } {
+# or resized, so the wiring stands. Margins are in ps. With an SDC named,
+# it is read again once the parasitics are in, so that the port budgets count
+# from the routed mean arrival as sign-off's do; the flow's copy counts from
+# the one measured after the tree, which put setup 18 ps apart on rst_n.
+proc eco_run { setup_margin hold_margin setup_guard { sdc "" } } {
   set_propagated_clock [all_clocks]
   eco_extract 6_eco_before
+  if { $sdc ne "" } {
+    set ::clock_tree_built 1
+    read_sdc $sdc
+    set_propagated_clock [all_clocks]
+  }
   eco_report "before"
   set snapshot [eco_snapshot]
   set unrouted_before [eco_unrouted_count]
