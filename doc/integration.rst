@@ -99,7 +99,8 @@ Every supply is at 0.63 V. The supply pins are M9 straps.
    * - VDD
      - the always-on region: register port, TAP, fuse image, fuse loader, ring shifters, clamps, port buffers
      - no
-     - one M9 strap at x = 13.4 to 16.4 over the whole height of the column, ten short straps over the north strip
+     - two M9 straps at x = 7.9 to 10.9 and 13.4 to 16.4 over the whole height of the column, short straps over the
+       north strip
      - 5
    * - VDD_RA
      - the partition ``u_ra``
@@ -109,7 +110,8 @@ Every supply is at 0.63 V. The supply pins are M9 straps.
    * - VSS
      - both regions
      - no
-     - one M9 strap at x = 18.4 to 21.4 over the whole height of the column, ten short straps over the north strip
+     - two M9 straps at x = 18.4 to 21.4 and 23.9 to 26.9 over the whole height of the column, short straps over the
+       north strip
      - 11
 
 Bumps stand on a 50 um pitch over the whole block, and each rail is fed only from bumps of its own. One bump column is
@@ -507,21 +509,21 @@ The figures below will change with each new layout. Each names the run that made
      - What was run
      - Record
    * - top sign-off
-     - ``signoff run signoff/hornby_bira.toml --record`` on the top rebuilt on the partition's second layout
-     - Second layout of the partition (``runs/2026-12-20-ra-second-layout.rst``), and the ``hornby_bira`` rows of
-       ``runs/signoff.csv``
+     - ``signoff run signoff/hornby_bira.toml --release`` on the top built by the flow at 8090e0c on the partition's
+       second layout
+     - Release 1.0 runs (``runs/2026-12-21-release.rst``), and the top's grid (``runs/2026-12-21-top-grid.rst``)
    * - partition sign-off
-     - ``signoff run signoff/bira_ra.toml --record`` on the partition's second layout (flow at 7cabab3 and 3e0eacb)
-     - Second layout of the partition
+     - ``signoff run signoff/bira_ra.toml --release`` on the partition's second layout (flow at 7cabab3 and 3e0eacb)
+     - Release 1.0 runs, and the second layout of the partition (``runs/2026-12-20-ra-second-layout.rst``)
    * - final checks
      - ``make final-checks`` on the same final results
-     - Second layout of the partition
+     - Release 1.0 runs
    * - flat timing
      - ``make flat-timing`` on both final netlists with their SPEF
-     - Second layout of the partition
+     - Release 1.0 runs
    * - views
-     - ``make views`` and ``make views-check`` at 41b0d86 on the previous layout
-     - Hand-off views and the timing models against sign-off (``runs/2026-12-20-views.rst``)
+     - ``make views`` and ``make views-check`` on the same final results and the release runs
+     - Release 1.0 runs
 
 .. list-table::
    :header-rows: 1
@@ -532,28 +534,24 @@ The figures below will change with each new layout. Each names the run that made
      - Run
    * - verdict, top
      - SIGNOFF PASS
-     - SIGNOFF OPEN, 27 passed, open: ir, levels
+     - SIGNOFF FAIL under ``--release``, 30 passed, failed: levels (the partition does not pass); without
+       ``--release`` SIGNOFF OPEN, 29 passed, open: levels
      - top sign-off
    * - verdict, partition
      - SIGNOFF PASS
-     - SIGNOFF FAIL, 23 passed, failed: slack (a setup miss then unlisted), clocks (a pending row whose item now
-       passes); open: ir, electrical
+     - SIGNOFF FAIL under ``--release``, 25 passed, failed: ir, slack, electrical, each an item of the pending list
      - partition sign-off
-   * - setup at SS, func
+   * - setup at SS, func and ra_off
      - 0 ps or more
-     - +74.7 ps (``u_ra/in_ready[7]`` to ``in_ready[7]``)
-     - top sign-off
-   * - setup at SS, ra_off
-     - 0 ps or more
-     - +81.7 ps (``in_valid[3]`` into ``u_ra``)
+     - +68.5 ps (``in_valid[7]`` into ``u_ra``)
      - top sign-off
    * - setup at SS, shift
      - 0 ps or more
-     - +1.76 ns (``tdo_en``)
+     - +1.76 ns
      - top sign-off
    * - hold at FF, every mode
      - 0 ps or more
-     - +10.3 ps
+     - +9.4 ps (``u_fuse_load/write_data[62]`` into the image SRAM)
      - top sign-off
    * - setup at SS and hold at FF inside the partition
      - 0 ps or more
@@ -562,45 +560,44 @@ The figures below will change with each new layout. Each names the run that made
      - partition sign-off
    * - partition port registers against its mean clock arrival
      - 62.5 ps
-     - 30.6 ps at SS, 37.6 ps at FF, none of 1,974 over
+     - 37.6 ps
      - partition sign-off
    * - both levels timed together, func and ra_off
      - 0 ps or more
-     - setup +24.5 ps at SS, hold -4.9 ps at SS and -4.2 ps at FF inside ``u_ra`` (the partition's own misses);
-       across the boundary hold +20.8 ps into and +14.0 ps out of ``u_ra``
+     - setup +25.1 ps at SS, hold -4.9 ps at SS and -4.2 ps at FF inside ``u_ra`` (the partition's own misses);
+       across the boundary hold +20.8 ps into and +6.3 ps out of ``u_ra``
      - flat timing
    * - both levels timed together, shift
      - 0 ps or more
-     - setup +1754.5 ps at SS, hold -4.2 ps at FF inside ``u_ra``
+     - setup +1755.4 ps at SS, hold -4.2 ps at FF inside ``u_ra``
      - flat timing
    * - mean clock arrival at the registers (insertion delay), SS
      -
-     - clk 359.2 ps, cfg_clk 69.8 ps, tck 120.1 ps
+     - clk 358.4 ps, cfg_clk 69.7 ps, tck 119.7 ps
      - top sign-off
    * - mean clock arrival at the registers (insertion delay), FF
      -
-     - clk 227.9 ps, cfg_clk 43.1 ps, tck 77.7 ps
+     - clk 227.9 ps, cfg_clk 43.0 ps, tck 77.3 ps
      - top sign-off
    * - port registers against the mean clock arrival, clk at SS
      - 62.5 ps
-     - 47.6 ps
+     - 50.0 ps
      - top sign-off
    * - timing models against sign-off
      - within 5 ps
-     - within 3.5 ps at every port group, mode and corner except the TAP at SS, up to 7.1 ps (output hold on
-       ``tdo``)
+     - within 3.6 ps at every port group, mode and corner except the TAP at SS: output hold on ``tdo_en`` +7.1 ps and output setup -6.4 ps (6 of 104 comparisons fail)
      - views
    * - static IR drop of VDD at the top, at 1.25 times the peak window (estimate)
      - 2.0%
-     - 1.41% (9.8 mV) at a clock buffer in the always-on column
+     - 1.04% (7.3 mV) at the image SRAM
      - top sign-off
    * - static IR drop of VDD_RA at the top (estimate)
      - 2.0%
-     - 0.34% (2.3 mV) at ``u_ra``'s supply pins
+     - 0.34% (2.35 mV) at ``u_ra``'s supply pins
      - top sign-off
    * - static IR drop of VSS at the top (estimate)
      - 2.0%
-     - 2.03% (14.2 mV) at the image SRAM
+     - 1.93% (13.5 mV) at the image SRAM
      - top sign-off
    * - static IR drop of VDD_RA inside the partition (estimate)
      - 0.4%
@@ -612,7 +609,7 @@ The figures below will change with each new layout. Each names the run that made
      - partition sign-off
    * - power in the peak window at TT (estimate)
      -
-     - 82.0 mW, of which the partition 75.05 mW
+     - 82.0 mW, of which the partition 75.1 mW
      - top sign-off, partition sign-off
    * - partition outputs clamped
      - every one

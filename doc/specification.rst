@@ -425,8 +425,8 @@ place of its outline. Well taps, fillers and decaps are left out. ``make final-c
 three points either side of 53%. The band is wider than the two points by which the clock tree, timing repair and hold
 buffers raise the figure after placement, where the outline was sized, and one point is 492 um2 of cells, so a netlist
 that drifts by more than about 1,500 um2 from the frozen outline fails. The partition's second layout and the top
-built on it (see ``runs/``) measure 51.0%, with 11,187 um2 of cells and 13,901 um2 of macros over a core of 49,219
-um2.
+of release 1.0 built on it (see ``runs/``) measure 50.9%, with 11,172 um2 of cells and 13,901 um2 of macros over a
+core of 49,219 um2.
 
 CI places only the partition, so ``make floorplan-check`` holds the placed partition's own cells and macros to 51.5 to
 57.5% of its core, three points either side of the 54.5% for which the core was sized. This catches a netlist that has
@@ -480,6 +480,8 @@ the partition's south edge and VSS pieces from 8.1 um, each every 10.8 um. The t
 10.8 um over the whole block, VDD_RA (or VDD over the always-on region) with VSS 5.4 um above, so that each pin piece
 has a strap of its own net and a via array over it, and the VSS straps of both grids meet end to end. M9 straps of 3.0
 um under the bumps and 1.6 um halfway between them carry each bump's current to the M8 straps. In the always-on
+column each of VDD and VSS has a second 3.0 um M9 strap, 2.5 um outside the bump column's pair, because the column's
+south end, with the image SRAM, draws its current 50 um along M9 to the nearest bump of each net. In the always-on
 region the M5 straps reach the M8 straps through five-row stacks of M6 and M7 landings, at most 5.4 um away. Bumps sit
 on a 50 um pitch over the whole block, with VDD, VDD_RA and VSS each on bumps of their own and VDD bumps over the
 always-on region. Each bump is modelled as feed points across its pad.
@@ -488,6 +490,9 @@ The static drop must stay within 3% per rail at 1.25 times the peak workload. It
 the partition and 2.0% at the top, both at the peak workload's power. The peak workload is all channels streaming while
 every engine searches and the compressor writes. The SRAM powers used are 2.0 mW per active fakeram7_64x256 or
 fakeram_256x64 and 1.2 mW per fakeram7_256x34. These results are estimates, because the SRAM views are abstract.
+Inside the partition the worst drop is at clock buffers at the end of a row beside an SRAM: no M5 strap reaches into
+the SRAM's halo, so the M1 and M2 rails feed such a cell from one side only, over up to 1.7 um, and nearly half of the
+drop lies there (0.56% on VDD_RA and 0.41% on VSS, against 0.4%; still open).
 
 Partition port budgets
 ----------------------
@@ -535,13 +540,14 @@ cells with the 5% late derate, driving the loads they see in the floorplan.
      - as at the top
      - 60% of the clk period
 
-Every budget has a minimum of 0 ps, so hold is checked with no help from outside. The partition's ECO mends hold to
-14 ps in its own extraction, against 8 ps at the top. Hold inside the partition reads up to 6 ps worse in the top's flat
-timing than in its own run (3.5 ps was missed there with 8 ps), and sign-off read the partition's hold 3.8 ps worse than
-the ECO's extraction. The ECO's threshold swaps add that margin only where a path needs it. The flow's repair keeps 15
-ps, because 21 ps put a hold buffer on nearly every scan path (9,598 endpoints, and the resizer stopped at its limit of
-13,918 buffers). Every input is driven by a
-BUFx4_ASAP7_75t_R and every output loads 5 fF, as at the top.
+Every budget has a minimum of 0 ps, so hold is checked with no help from outside. The flow's repair keeps 15 ps of hold,
+because 21 ps put a hold buffer on nearly every scan path (9,598 endpoints, and the resizer stopped at its limit of
+13,918 buffers). The partition's ECO on the routed database then works in two steps, both timed from the routed
+extraction with the port budgets counted from the routed mean arrival, as sign-off counts them. Threshold swaps bring
+hold to 14 ps where a path has a cell to slow. A buffer in front of the endpoint then brings every endpoint still
+under 10 ps to 10 ps, since a flop's QN wired straight to the next flop's SI has no cell to slow. Hold inside the
+partition reads up to 6 ps worse in the top's flat timing than in its own run, so 10 ps leaves 4 ps there. The top's
+own ECO mends hold to 8 ps. Every input is driven by a BUFx4_ASAP7_75t_R and every output loads 5 fF, as at the top.
 
 Ingress
 ~~~~~~~

@@ -238,3 +238,43 @@ macros.
      - router 0; deck clean
      - bira_ra IR 0.56%
      - 2026-12-20-ra-second-layout.rst
+   * - top from synthesis on the routed partition's views
+     - hornby_bira
+     - detailed route and ECO
+     - +68.5 (sign-off)
+     - 0
+     - +9.4 (sign-off)
+     - 0
+     - router 0
+     - macros passes
+     - 2026-12-21-top-grid.rst
+   * - second M9 straps of VDD and VSS in the always-on column
+     - hornby_bira
+     - detailed route and ECO
+     - +68.5 (sign-off)
+     - 0
+     - +9.4 (sign-off)
+     - 0
+     - router 0
+     - VSS 1.93%, VDD 1.04% (2.03% and 1.41% before)
+     - 2026-12-21-top-grid.rst
+   * - ECO with new cells on the routed partition (flow extraction)
+     - bira_ra
+     - fill step
+     - +11.8 (was -18.0)
+     - 0
+     - +10.0 after 65 hold buffers (was -6.5)
+     - not run
+     - detailed route not finished
+     - 83 cells new or changed
+     - 2026-12-21-partition-eco.rst
+   * - release 1.0 runs (``--release``)
+     - both
+     - sign-off
+     - bira_ra -9.2, top +68.5
+     - see record
+     - bira_ra -7.9, top +9.4
+     - 0
+     - router 0; deck clean
+     - top IR 1.93%, bira_ra 0.56%
+     - 2026-12-21-release.rst

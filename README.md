@@ -22,61 +22,70 @@ reason in the specification's section on RTL freeze: the TAP no longer clears th
 neither level ends in SIGNOFF PASS. Every item that is still open is listed, with its figure and cause, in
 [signoff/pending](signoff/pending).
 
-This pass gave the partition a second layout: synthesis keeps the register arrays' names (the sign-off rtl check now
-passes), the supply grid has 24 M7 pairs and M5 every 2.7 um with its pins cut where the top's M8 straps cross, the
-ingress registers have a clock tree of their own, and `test_mode` is buffered. The top was rebuilt on the routed
-partition's views with M8 straps every 10.8 um over both regions.
+### Release 1.0
 
-Sign-off verdicts of the whole runs (`signoff run --record`, configuration of 3e0eacb):
+Release 1.0 is the commit that adds this section. It hands over the partition's second layout and the top built on
+it, which are the best routed databases so far, and it is **not signed off**:
 
-* `bira_ra` SIGNOFF FAIL: 23 passed; failed: slack, clocks; open: ir, electrical. The clocks check failed only on
-  its pending row for port skew, whose item now passes, and the slack check on a setup miss new in this layout that
-  was not yet listed. With both rows brought up to date, a rerun of slack, clocks, electrical and ir
-  (`--only`, same databases) ends with slack, electrical and ir open and clocks passing.
-* `hornby_bira` SIGNOFF FAIL: 27 passed; failed: macros; open: ir, levels. The top's database was made with the
-  partition's abstract written from its global-route database, whose obstructions start 0.64 um higher than the
-  routed partition's, and the macros check compares the two. A top built from synthesis on the routed partition's
-  views was still routing at this commit, so that item is listed in the pending file.
+* `bira_ra`: the second layout, built by the flow at 7cabab3 with the hold margin and ECO of 3e0eacb
+  (`runs/2026-12-20-ra-second-layout.rst`).
+* `hornby_bira`: built from the floorplan by the flow at 8090e0c on the routed partition's views, with a second M9
+  strap of VDD and VSS in the always-on column (`runs/2026-12-21-top-grid.rst`).
+
+`make` at this commit does not rebuild the released partition. Since the second layout, the partition's ECO no longer
+takes clock-gate outputs for data (it had moved gated leaf buffers to RVT, which is the likely cause of the setup miss
+on `rst_n`), and it adds hold and slew buffers in a session of its own. That flow's detailed route redoes the whole
+partition, and it had not finished at this commit (`runs/2026-12-21-partition-eco.rst`).
+
+Verdicts of `signoff run --release` at both levels on these databases (`runs/2026-12-21-release.rst`):
+
+* `bira_ra` SIGNOFF FAIL: 25 passed; failed: ir, slack, electrical. Each failed item is in the pending list: a run of
+  those groups and clocks without `--release` leaves ir, slack and electrical open and passes clocks.
+* `hornby_bira` SIGNOFF FAIL: 30 passed; failed: levels, which needs the partition's run to pass. Its whole run
+  without `--release` (`--record`, which wrote the top's rows of `runs/signoff.csv`) ends in SIGNOFF OPEN: 29 passed;
+  open: levels.
+
+Closed at this release: the top's abstract of the partition (macros passes), the top's IR drop on every rail, port
+skew at both levels, the rtl proof of the partition, `test_mode` buffering, the floorplan band, and the views with
+their [[rebuilt]] check.
+
+Open, each in `signoff/pending`: inside the partition, setup -9.2 ps at SS on `rst_n` into two bank clock-gate
+enables, hold -7.9 ps at SS on one scan path and -4.1 ps at FF on ten, slew 0.351 ns against 0.32 ns on four pins of
+repair buffers, and static IR 0.56% (VDD_RA) and 0.41% (VSS) against 0.4% at single clock buffers of the bank trees;
+at the top, the levels check, which stays open while the partition is open. The flat timing of both levels fails on
+the partition's own hold misses (-4.9 ps at SS, -4.2 ps at FF), and the timing models miss their 5 ps tolerance on the
+TAP's `tdo_en` at SS (+7.1 ps), a listed miss of `make views-check`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| uncontended ingress latency | at most 6 cycles | 5 | bench `workload` in `signoff run` |
-| fetch request to solution write | at most 40 cycles | 30 | bench `workload` |
-| cycles per memory x engines | at most 40 | 10.83 x 3 = 32.5 | bench `workload` |
-| ingress rate while every engine is busy | stated | 39.7% of one record per channel-cycle | bench `workload` |
-| bench, both levels | every run passes | 14 of 14 items (bira_ra), 16 of 16 (hornby_bira) | `signoff run`, both levels |
-| mutants caught | 26 of 30, 14 of 20 | bira_ra 30 of 30, 20 of 20; hornby_bira 29 of 30, 19 of 20 (the survivor is listed as equivalent in the specification) | `signoff run`, both levels |
-| coverage, in CI | 90% lines and branches | bira_ra 99.2%, 97.3%; hornby_bira 99.0%, 97.4% | `signoff run` |
-| gate-level simulation | every run passes | bira_ra 22 of 22; hornby_bira 22 of 22 | `signoff run` |
-| cells | about 48,000 | bira_ra 64,130 at synthesis, 73,685 placed (58,325 without buffers and ties) | `signoff run`, size; `make final-checks` |
-| outline | about 1.5:1 at 53% | 273.834 x 183.33 um (50,202 um2, 1.49:1); 51.0% of the top's core with the partition's contents counted (50 to 56% allowed) | `make final-checks` |
-| setup, bira_ra | no negative slack | -9.2 ps at SS on 2 endpoints (rst_n to two bank clock-gate enables) | `signoff run` |
-| hold, bira_ra | no negative slack | -7.9 ps at SS on 3 and -4.1 ps at FF on 10 scan endpoints | `signoff run` |
-| setup and hold, hornby_bira | no negative slack | setup +66.6 ps at SS (func and ra_off), shift +5.01 ns; hold +11.2 ps at FF | `signoff run` |
-| flat timing across both levels | no negative slack | setup +24.5 ps at SS; hold -4.9 ps at SS and -4.2 ps at FF inside `u_ra` (the partition's own misses); across the boundary hold +20.8 ps into and +14.0 ps out of `u_ra` | `make flat-timing` |
-| partition ports against the mean clock arrival | 62.5 ps | 30.6 ps at SS, 37.6 ps at FF, none of 1,974 over (74.1 ps before); top 45.5 ps at SS | `signoff run`, clocks |
-| rtl proof of the partition | every register | 6 of 6 items, 9,633 next states | `signoff run`, rtl |
-| static IR drop at 1.25 x peak (estimate) | bira_ra 0.4%, top 2.0% | bira_ra VDD_RA 0.56%, VSS 0.41% (2.53% and 2.44% before); hornby_bira VDD 1.41%, VDD_RA 0.34%, VSS 2.03% (2.20%, 12.7% and 11.1% before) | `signoff run`, ir |
-| power in the peak window (estimate) | stated | bira_ra 75.1 mW; top 82.0 mW with the partition counted | `signoff run`, power |
+| uncontended ingress latency | at most 6 cycles | 5 | bench `workload`, release runs |
+| fetch request to solution write | at most 40 cycles | 30 | bench `workload`, release runs |
+| cycles per memory x engines | at most 40 | 10.83 x 3 = 32.5 | bench `workload`, release runs |
+| ingress rate while every engine is busy | stated | 39.7% of one record per channel-cycle | bench `workload`, release runs |
+| bench, both levels | every run passes | 14 of 14 items (bira_ra), 16 of 16 (hornby_bira) | release runs |
+| mutants caught | 26 of 30, 14 of 20 | bira_ra 30 of 30, 20 of 20; hornby_bira 29 of 30, 19 of 20 (the survivor is listed as equivalent in the specification) | release runs |
+| coverage, in CI | 90% lines and branches | bira_ra 99.2%, 97.3%; hornby_bira 99.0%, 97.4% | release runs |
+| gate-level simulation | every run passes | bira_ra 22 of 22; hornby_bira 22 of 22 | release runs |
+| cells | about 48,000 | bira_ra 64,130 at synthesis, 73,685 placed (58,325 without buffers and ties) | release runs, size; `make final-checks` |
+| outline | about 1.5:1 at 53% | 273.834 x 183.33 um (50,202 um2, 1.49:1); 50.9% of the top's core with the partition's contents counted (50 to 56% allowed) | `make final-checks` |
+| setup, bira_ra | no negative slack | -9.2 ps at SS on 2 endpoints (rst_n to two bank clock-gate enables) | release run, bira_ra |
+| hold, bira_ra | no negative slack | -7.9 ps at SS on 3 and -4.1 ps at FF on 10 scan endpoints | release run, bira_ra |
+| setup and hold, hornby_bira | no negative slack | setup +68.5 ps at SS (func and ra_off); hold +9.4 ps at FF | release run, hornby_bira |
+| flat timing across both levels | no negative slack | setup +25.1 ps at SS; hold -4.9 ps at SS and -4.2 ps at FF inside `u_ra` (the partition's own misses); across the boundary hold +20.8 ps into and +6.3 ps out of `u_ra` | `make flat-timing` |
+| ports against the mean clock arrival | 62.5 ps | bira_ra 37.6 ps; hornby_bira 50.0 ps | release runs, clocks |
+| rtl proof of the partition | every register | 6 of 6 items | release run, bira_ra |
+| static IR drop at 1.25 x peak (estimate) | bira_ra 0.4%, top 2.0% | bira_ra VDD_RA 0.56%, VSS 0.41%; hornby_bira VDD 1.04%, VDD_RA 0.34%, VSS 1.93% | release runs, ir |
+| power in the peak window (estimate) | stated | bira_ra 75.1 mW; top 82.0 mW with the partition counted | release runs, power |
+| slew | 0.32 ns at SS | bira_ra 0.351 ns on 4 pins; hornby_bira within | release runs, electrical |
 | unclamped crossings, isolation, UPF | none | 0 of 166; UPF strategies match the clamps | `make final-checks` |
 | four-state simulation with VDD_RA off | no unknown | none | `make final-checks` |
 | scan shift through every chain | every chain | every chain on the final netlists, and a cut chain fails | `make final-checks` |
-| SLVT share | at most 35% | 20.1% over both levels (16,554 of 82,428 cells), 20.0% in bira_ra | `make final-checks` |
-| DRC, LVS, router | clean | bira_ra deck clean (258 rules), LVS traced clean, 0 router violations; top deck clean on 107 of 532 windows, LVS traced clean, 0 router violations | `signoff run` |
-| timing models of the top against sign-off | within 5 ps | within 3.5 ps except the TAP at SS (7.1 ps) on the last layout | `make views-check` |
+| SLVT share | at most 35% | 20.1% over both levels (16,550 of 82,250 cells) | `make final-checks` |
+| DRC, LVS, router | clean | bira_ra deck clean (258 rules), LVS traced clean, 0 router violations; top deck clean on 107 of 532 windows, LVS traced clean, 0 router violations | release runs |
+| timing models of the top against sign-off | within 5 ps | within 3.6 ps at every port group, mode and corner except the TAP at SS: output hold on `tdo_en` +7.1 ps and output setup -6.4 ps (6 of 104 comparisons fail) | `make views-check` on the release run |
 
-The partition's figures come from its whole sign-off run on the layout built by the flow at 7cabab3 (routed with the
-hold margin of 3e0eacb) with the sign-off configuration of 3e0eacb, and the top's from its whole run on the top built
-as described in `runs/2026-12-20-ra-second-layout.rst`. `make final-checks` and `make flat-timing` ran on the same
-final results. The top's tree was built on the routed partition's views (7 delay buffers, mean arrival 237.4 ps at
-FF), after a first top on the partition's global-route views proved 62 ps off the routed partition's clock arrival.
-
-The open items, each in `signoff/pending`: the top's abstract of the partition (above); hold on ten scan paths between the register tree and the ingress
-registers' own tree, whose wire-heavy delay leaves them 39 ps later at FF; setup on two reset paths into bank clock
-gates; slew on four pins of repair buffers whose nets grew in routing; IR drop at single clock buffers inside the
-partition (0.56% against 0.4%) and on VSS at the image SRAM at the top (2.03% against 2.0%); and the top's levels
-check, which stays open while the partition is open. Each of the partition's timing and slew items needs new cells and
-another detailed route, which took 2 h 33 min in this layout.
+`make final-checks`, `make flat-timing`, `make views` and `make views-check` ran on the released databases, after the
+release runs. CI's figure is under Test.
 
 ## Layout of the repository
 
