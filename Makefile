@@ -17,7 +17,7 @@ include flow/views.mk
 # Run the benches of both levels and the partition's placement side by
 # side, five cores each, so that the 15 cores are used without overloading.
 test:
-	$(MAKE) --no-print-directory -j3 --output-sync=target test-all SIGNOFF_CORES=5 NUM_CORES=5
+	$(MAKE) --no-print-directory -j3 --output-sync=target test-all SIGNOFF_CORES=5 NUM_CORES=5 RA_THREADS=5
 
 test-all: model-test bench ci-ra-place early floorplan-check
 

@@ -61,7 +61,9 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL            = $(RA_FLOW_DIR)/pre_cts.tcl
 export POST_CTS_TCL           = $(RA_FLOW_DIR)/post_cts.tcl
 
-# ECO on the routed database before the final report (see eco.tcl)
+# Cell ECO in the detailed route step, and threshold swaps on the routed
+# database before the final report (see post_detail_route.tcl and eco.tcl)
+export POST_DETAIL_ROUTE_TCL = $(RA_FLOW_DIR)/post_detail_route.tcl
 export POST_DENSITY_FILL_TCL = $(RA_FLOW_DIR)/eco.tcl
 
 # The kit's fakeram macros have no layout

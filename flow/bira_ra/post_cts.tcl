@@ -23,4 +23,8 @@ cts_delay_to_mean $root $ingress BUFx24_ASAP7_75t_L slow 5e-12
 # Buffer test_mode, which reaches the clock gates' test enables
 cts_buffer_held_inputs { test_mode 0 }
 
+# Keep clock buffers off the row ends beside the SRAMs: 2 um of halo and up
+# to 2.7 um to the row's first M5 strap
+cts_clear_macro_sides 5.0
+
 cts_repair_after_tree $::env(RA_FLOW_SDC)

@@ -3,10 +3,14 @@
 RA_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
 RA_WORK ?= $(RA_ROOT)/build/bira_ra
 RA_VARIANT ?= base
+# The partition's route is the longest stage of the build and runs alone, so
+# it takes twelve of the fifteen cores. Results repeat only at one count.
+RA_THREADS ?= 12
 RA_RESULTS = $(RA_WORK)/results/asap7/bira_ra/$(RA_VARIANT)
 RA_REPORTS = $(RA_WORK)/reports/asap7/bira_ra/$(RA_VARIANT)
 RA_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-  DESIGN_CONFIG=$(RA_ROOT)/flow/bira_ra/config.mk WORK_HOME=$(RA_WORK) FLOW_VARIANT=$(RA_VARIANT)
+  DESIGN_CONFIG=$(RA_ROOT)/flow/bira_ra/config.mk WORK_HOME=$(RA_WORK) FLOW_VARIANT=$(RA_VARIANT) \
+  NUM_CORES=$(RA_THREADS)
 RA_SDC_FILE = $(if $(RA_SDC),$(RA_SDC),$(RA_ROOT)/flow/bira_ra/bira_ra_flow.sdc)
 
 # Units for the cell count, and the views that give their areas

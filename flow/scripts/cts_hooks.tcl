@@ -364,3 +364,40 @@ proc cts_own_tree { pattern source_net buffer_cell name per_leaf fanout } {
   puts "cts_hooks: [llength $iterms] clock pins on $name: [llength $leaves] leaves, [llength $middles] middle buffers, $removed old buffers removed"
   return ${name}_root
 }
+
+# Move every clock buffer that stands within distance (um) of the left or
+# right side of a macro, in a row that ends there, out to that distance.
+# Rows end in the macro's halo, short of the next M5 strap, so the rails
+# feed a cell at the row's end from one side only; at a clock buffer that
+# held nearly half the partition's drop. The next detailed_placement
+# legalizes the moved buffers. Returns the number moved.
+proc cts_clear_macro_sides { distance } {
+  set block [ord::get_db_block]
+  set gap [ord::microns_to_dbu $distance]
+  set macros {}
+  foreach inst [$block getInsts] {
+    if { [[$inst getMaster] isBlock] } { lappend macros [$inst getBBox] }
+  }
+  set moved 0
+  foreach inst [$block getInsts] {
+    if { ![string match clkbuf_* [$inst getName]] || [$inst isFixed] } { continue }
+    set box [$inst getBBox]
+    foreach macro $macros {
+      if { [$box yMax] <= [$macro yMin] || [$box yMin] >= [$macro yMax] } { continue }
+      lassign [$inst getLocation] x y
+      set width [expr { [$box xMax] - [$box xMin] }]
+      if { [$box xMax] <= [$macro xMin] && [$macro xMin] - [$box xMax] < $gap } {
+        set x [expr { [$macro xMin] - $gap - $width }]
+      } elseif { [$box xMin] >= [$macro xMax] && [$box xMin] - [$macro xMax] < $gap } {
+        set x [expr { [$macro xMax] + $gap }]
+      } else {
+        continue
+      }
+      $inst setLocation $x $y
+      incr moved
+      break
+    }
+  }
+  puts "cts_hooks: $moved clock buffers moved [format %.1f $distance] um clear of a macro's side"
+  return $moved
+}

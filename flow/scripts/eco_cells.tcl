@@ -1,29 +1,49 @@
-# Cell ECO on a routed database, after the threshold swaps
+# Cell ECO on a routed database
 #
-# The swaps keep the routing, so they cannot mend a path that has no cell to
-# slow (a flop's QN straight into the next flop's SI), a slew miss on a long
-# net, or a setup miss whose cells are already at the fastest flavor. This
-# session adds and resizes cells for those, legalizes only the cells that it
-# touched, and routes again only the nets that changed:
-#   1. setup: resize the cells of paths under the setup margin
-#   2. hold: a buffer in front of each endpoint still under the hold target
-#   3. slew: repair_design on the nets over their limit
-#   4. fillers off, new and resized cells legalized with the rest locked,
-#      wires of the changed nets destroyed, incremental global route,
-#      detailed route, fillers back, supplies connected.
+# Threshold swaps keep the routing, so they cannot mend a path that has no
+# cell to slow (a flop's QN straight into the next flop's SI), a slew miss on
+# a long net, or a setup miss whose cells are already at the fastest flavor.
+# This session adds and resizes cells for those, legalizes only the cells
+# that it touched, and routes again only the nets that changed:
+#   1. setup: faster flavors, then sizing, on paths under the setup margin
+#   2. hold: slower flavors, then a buffer in front of each endpoint still
+#      under the hold target
+#   3. slew: repair_design on the nets over their limit, with a margin
+#   4. new and resized cells legalized with the rest locked, incremental
+#      global route, detailed route
 #
-# Timing reads the parasitics that the swap session extracted from the same
-# wires (extraction here would rewrite the wires that are written out), and
-# the flow SDC again with the tree built, so that the port budgets count from
-# the routed mean arrival as sign-off's do.
+# It runs in one of two ways:
+#   * inside the flow's detailed route step (ECO_IN_ROUTE=1, from the
+#     POST_DETAIL_ROUTE_TCL hook), where the router still holds its own
+#     routing and its second pass routes only the nets that the edits
+#     changed. The parasitics come from a session of its own that extracts
+#     a copy of the routed database, because extraction rewrites the wires
+#     in memory that the router writes out.
+#   * on a routed and filled database in a session of its own (6_1_fill.odb,
+#     with the parasitics of ECO_SPEF). The router then starts from nothing
+#     and routes the whole block again: a first pass over the partition
+#     took as long as its first detailed route.
+#
+# Timing reads the flow SDC again with the tree built, so that the port
+# budgets count from the routed mean arrival as sign-off's do.
 #
 # Environment: ECO_SDC (the flow SDC), ECO_SPEF, ECO_SETUP_MARGIN,
-# ECO_HOLD_TARGET, ECO_SETUP_GUARD (ps), ECO_HOLD_BUFFER (cell),
-# ECO_HOLD_MAX (buffers an endpoint), ECO_DRY (1: report and stop).
+# ECO_HOLD_TARGET, ECO_SETUP_GUARD (ps), ECO_HOLD_SWAP_TARGET (ps, in the
+# route step), ECO_HOLD_BUFFER (cell), ECO_HOLD_MAX (buffers an endpoint),
+# ECO_SLEW_MARGIN (percent), ECO_DRY (1: report and stop).
 
-source $::env(SCRIPTS_DIR)/load.tcl
+set in_route [expr { [info exists ::env(ECO_IN_ROUTE)] && $::env(ECO_IN_ROUTE) }]
 source $::env(PROJECT_ROOT)/flow/scripts/eco.tcl
-load_design 6_1_fill.odb 5_route.sdc
+if { $in_route } {
+  # Extract a copy of the routed database in a session of its own
+  orfs_write_db $::env(RESULTS_DIR)/5_2_route_before_eco.odb
+  set ::env(ECO_EXTRACT_ODB) 5_2_route_before_eco.odb
+  exec $::env(OPENROAD_EXE) -exit -no_init -no_splash -threads $::env(NUM_CORES) \
+    $::env(PROJECT_ROOT)/flow/scripts/eco_extract.tcl >@ stdout 2>@ stderr
+} else {
+  source $::env(SCRIPTS_DIR)/load.tcl
+  load_design 6_1_fill.odb 5_route.sdc
+}
 
 read_spef $::env(ECO_SPEF)
 set ::clock_tree_built 1
@@ -140,12 +160,16 @@ set insts_before [eco_cells_snapshot]
 set nets_before [eco_nets_snapshot]
 
 # The router's incremental pass follows every edit from here
-remove_fillers
+if { !$in_route } { remove_fillers }
 source $::env(FASTROUTE_TCL)
 global_route -start_incremental
 
 # 1. Setup: faster flavors first, then sizing, on paths under the margin
 eco_setup_by_flavor $setup_margin $hold_target
+if { $in_route } {
+  eco_hold_by_flavor $::env(ECO_HOLD_SWAP_TARGET) $setup_guard
+  eco_report "cells after hold swaps"
+}
 eco_report "cells after setup swaps"
 if { [sta::worst_slack_cmd max] * 1e12 < $setup_margin } {
   repair_timing -setup -setup_margin $setup_margin -skip_buffering -skip_buffer_removal \
@@ -158,8 +182,9 @@ set added [eco_hold_buffers $hold_target [expr { $setup_guard + 30 }] $::env(ECO
 eco_report "cells after $added hold buffers"
 eco_hold_histogram "after hold buffers"
 
-# 3. Slew
-repair_design
+# 3. Slew, with a margin for nets that grow when they are routed again
+set slew_margin [expr { [info exists ::env(ECO_SLEW_MARGIN)] ? $::env(ECO_SLEW_MARGIN) : 0 }]
+repair_design -slew_margin $slew_margin -cap_margin $slew_margin
 eco_report "cells after repair_design"
 
 # 4. Legalize the new and changed cells only
@@ -182,6 +207,20 @@ foreach inst [$block getInsts] {
   if { [$inst getPlacementStatus] eq "LOCKED" } { $inst setPlacementStatus PLACED }
 }
 check_placement
+
+if { $in_route } {
+  # The router follows the edits through its own callbacks and routes the
+  # nets that they changed in its second pass
+  global_route -end_incremental
+  detailed_route -output_drc $::env(REPORTS_DIR)/5_route_eco_drc.rpt \
+    -output_maze $::env(RESULTS_DIR)/maze_eco.log -droute_end_iter 64 -verbose 1
+  if { ![design_is_routed] } {
+    error "eco_cells: the design has unrouted nets after the ECO's detailed route"
+  }
+  eco_report "cells after the ECO's detailed route (parasitics of the edited nets estimated)"
+  puts "eco_cells: done in the detailed route step"
+  return
+}
 
 # Destroy the wires of every net whose pins changed or whose cells moved
 set touched [dict create]
