@@ -166,10 +166,6 @@ global_route -start_incremental
 
 # 1. Setup: faster flavors first, then sizing, on paths under the margin
 eco_setup_by_flavor $setup_margin $hold_target
-if { $in_route } {
-  eco_hold_by_flavor $::env(ECO_HOLD_SWAP_TARGET) $setup_guard
-  eco_report "cells after hold swaps"
-}
 eco_report "cells after setup swaps"
 if { [sta::worst_slack_cmd max] * 1e12 < $setup_margin } {
   repair_timing -setup -setup_margin $setup_margin -skip_buffering -skip_buffer_removal \
@@ -177,7 +173,11 @@ if { [sta::worst_slack_cmd max] * 1e12 < $setup_margin } {
   eco_report "cells after setup sizing"
 }
 
-# 2. Hold buffers
+# 2. Hold: slower flavors in the route step, then buffers
+if { $in_route } {
+  eco_hold_by_flavor $::env(ECO_HOLD_SWAP_TARGET) $setup_guard
+  eco_report "cells after hold swaps"
+}
 set added [eco_hold_buffers $hold_target [expr { $setup_guard + 30 }] $::env(ECO_HOLD_BUFFER) $::env(ECO_HOLD_MAX)]
 eco_report "cells after $added hold buffers"
 eco_hold_histogram "after hold buffers"
@@ -187,11 +187,19 @@ set slew_margin [expr { [info exists ::env(ECO_SLEW_MARGIN)] ? $::env(ECO_SLEW_M
 repair_design -slew_margin $slew_margin -cap_margin $slew_margin
 eco_report "cells after repair_design"
 
-# 4. Legalize the new and changed cells only
+# 4. Legalize the new and resized cells only. A threshold swap keeps the
+# cell's footprint and pins, so it stays where it is.
 set moved {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if { [dict exists $insts_before $name] && [dict get $insts_before $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]] } {
+  set kept 0
+  if { [dict exists $insts_before $name] } {
+    lassign [dict get $insts_before $name] master_before x_before y_before
+    set same_place [expr { [list $x_before $y_before] eq [$inst getLocation] }]
+    set same_size [expr { [[[ord::get_db] findMaster $master_before] getWidth] == [[$inst getMaster] getWidth] }]
+    set kept [expr { $same_place && $same_size }]
+  }
+  if { $kept } {
     if { [$inst getPlacementStatus] eq "PLACED" } { $inst setPlacementStatus LOCKED }
   } else {
     lappend moved $inst
