@@ -182,6 +182,60 @@ proc eco_hold_by_flavor { hold_margin setup_guard } {
   }
 }
 
+# Return the pins over their slew limit, from the checker's own report
+proc eco_slew_pins { } {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set text [sta::redirect_string_end]
+  set pins {}
+  foreach line [split $text \n] {
+    if { [regexp {^\s*(\S+)\s+[-0-9.e]+\s+[-0-9.e]+\s+[-0-9.e]+\s+\(VIOLATED\)} $line -> name] } {
+      lappend pins $name
+    }
+  }
+  return [lsort -unique $pins]
+}
+
+# Move the driver of every net with a pin over its slew limit to the next
+# faster threshold flavor, which sharpens its output edge and keeps its
+# footprint. A swap is taken back if the slew misses rise, if the
+# worst setup slack gets worse, or if the driver is left with hold slack
+# under hold_guard.
+proc eco_slew_by_flavor { hold_guard } {
+  for { set round 1 } { $round <= 3 } { incr round } {
+    set drivers [dict create]
+    foreach name [eco_slew_pins] {
+      set pin [get_pins -quiet $name]
+      if { $pin eq "" } { continue }
+      set net [get_nets -quiet -of_objects $pin]
+      if { $net eq "" } { continue }
+      foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+        set cell [get_cells -of_objects $driver]
+        dict set drivers [get_full_name $cell] $cell
+      }
+    }
+    if { [dict size $drivers] == 0 } { break }
+    set swaps 0
+    dict for { name cell } $drivers {
+      set old [get_property $cell ref_name]
+      set fast [eco_fast_flavor $old]
+      if { $fast eq "" } { continue }
+      set misses [sta::max_slew_violation_count]
+      set worst [sta::worst_slack_cmd max]
+      replace_cell $cell $fast
+      if { [sta::max_slew_violation_count] > $misses || [sta::worst_slack_cmd max] < min($worst, 0.0) \
+           || [eco_output_slack $cell slack_min] < $hold_guard } {
+        replace_cell $cell $old
+      } else {
+        incr swaps
+        puts "eco: $name from $old to $fast for slew"
+      }
+    }
+    puts "eco: slew round $round, [dict size $drivers] drivers of nets over their slew limit, $swaps cells moved to a faster flavor"
+    if { $swaps == 0 } { break }
+  }
+}
+
 # Run the ECO in the fill step, on the routed database: setup by moving
 # cells to faster threshold flavors, then hold by moving cells to the slow
 # flavor. Nothing is added
@@ -211,6 +265,8 @@ proc eco_run { setup_margin hold_margin setup_guard { sdc "" } } {
   eco_report "after setup swaps"
   eco_hold_by_flavor $hold_margin $setup_guard
   eco_report "after hold swaps"
+  eco_slew_by_flavor $hold_margin
+  eco_report "after slew swaps"
 
   puts "eco: [eco_check_swaps $snapshot] instances swapped, none added, removed or resized"
   set unrouted [eco_unrouted_count]
