@@ -45,6 +45,13 @@ if { $in_route } {
   load_design 6_1_fill.odb 5_route.sdc
 }
 
+# The flow's stages set the cells that repair may not use themselves, and
+# the route step does not: without this, repair_design took HB1xp67 cells
+# (barred by *xp*) as slew buffers, and their nets broke the slew limit.
+if { [env_var_exists_and_non_empty DONT_USE_CELLS] } {
+  set_dont_use $::env(DONT_USE_CELLS)
+}
+
 read_spef $::env(ECO_SPEF)
 set ::clock_tree_built 1
 read_sdc $::env(ECO_SDC)
