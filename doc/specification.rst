@@ -542,10 +542,13 @@ cells with the 5% late derate, driving the loads they see in the floorplan.
 
 Every budget has a minimum of 0 ps, so hold is checked with no help from outside. The flow's repair keeps 15 ps of hold,
 because 21 ps put a hold buffer on nearly every scan path (9,598 endpoints, and the resizer stopped at its limit of
-13,918 buffers). The partition's ECO on the routed database then works in two steps, both timed from the routed
-extraction with the port budgets counted from the routed mean arrival, as sign-off counts them. Threshold swaps bring
-hold to 14 ps where a path has a cell to slow. A buffer in front of the endpoint then brings every endpoint still
-under 10 ps to 10 ps, since a flop's QN wired straight to the next flop's SI has no cell to slow. Hold inside the
+13,918 buffers). The partition's ECO then works on the routed wires, timed from their extraction with the port
+budgets counted from the routed mean arrival, as sign-off counts them. In the detailed route step, while the router
+still holds its routing, threshold swaps bring hold to 14 ps where a path has a cell to slow, and a buffer in front of
+the endpoint brings every endpoint still under 10 ps to 10 ps, since a flop's QN wired straight to the next flop's SI
+has no cell to slow; the router then routes only the changed nets again. In the fill step, threshold swaps alone mend
+what the final extraction still shows (setup and hold paths, and the driver of a net over its slew limit), since they
+keep the wiring. Hold inside the
 partition reads up to 6 ps worse in the top's flat timing than in its own run, so 10 ps leaves 4 ps there. The top's
 own ECO mends hold to 8 ps. Every input is driven by a BUFx4_ASAP7_75t_R and every output loads 5 fF, as at the top.
 
