@@ -7,18 +7,18 @@ bira_ra,bench_memory_cycles_max,30
 bira_ra,bench_peak_end_ns,2952
 bira_ra,bench_peak_memories,83
 bira_ra,bench_peak_start_ns,2119.5
-bira_ra,cell_area_um2,9996.91
+bira_ra,cell_area_um2,9996.97
 bira_ra,core_area_um2,40744.1
 bira_ra,die_area_um2,41632
 bira_ra,excepted_endpoints,0
 bira_ra,exceptions,4
-bira_ra,hold_slack_ns,-0.00794
+bira_ra,hold_slack_ns,0.008006
 bira_ra,period_ns,1.25
-bira_ra,power_mw,75.1309
-bira_ra,setup_slack_ns,-0.009179
+bira_ra,power_mw,75.6182
+bira_ra,setup_slack_ns,0.009629
 bira_ra,synth_cells,64130
 bira_ra,timed_endpoints,43338
-bira_ra,wire_length_um,639850
+bira_ra,wire_length_um,640710
 hornby_bira,bench_cycles_per_memory,10.828
 hornby_bira,bench_engines,3
 hornby_bira,bench_ingress_latency_max,5

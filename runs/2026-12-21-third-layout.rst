@@ -1,0 +1,113 @@
+Third layout of the partition
+=============================
+
+Runs: ``make ra-final`` from an empty ``build/`` at 50d0e0e (twelve threads), then the checks named below. The machine
+that held the second layout's databases was replaced, so every database was built again from the committed files.
+
+Changes to the flow
+-------------------
+
+**Cell ECO in the detailed route step.** The second layout's cell ECO ran on the routed database in a session of its
+own, and its detailed route redid the whole partition: the first pass read 28,457 violations in 39 minutes, like the
+first route (``runs/2026-12-21-partition-eco.rst``). The ECO now runs in the route step's ``POST_DETAIL_ROUTE_TCL``
+hook (``flow/bira_ra/post_detail_route.tcl``), while the router still holds its routing. A session of its own
+extracts a copy of the routed database (``flow/scripts/eco_extract.tcl``), because extraction rewrites the wires in
+memory that the router writes out. The hook then reads that SPEF and the flow SDC with the tree built, and runs
+``flow/scripts/eco_cells.tcl``: faster flavors on setup paths under 5 ps, slower flavors on hold paths under 14 ps, a
+BUFx2_ASAP7_75t_R in front of each endpoint still under 10 ps of hold, and ``repair_design`` with 10% margin on slew
+and capacitance. New and resized cells are legalized with two free sites either side and the rest locked, then the
+global router's incremental pass and the detailed router's second pass route the changed nets.
+
+On the platform's small design (``gcd``, with a hold target of 35 ps to force a buffer) the hook added one buffer, and
+the router's second pass started from 5 violations (63 in its first) and took 12 s of its 23 s first pass.
+
+**Clock buffers off the row ends beside the SRAMs.** The second layout's worst IR drop (0.56% on VDD_RA, 0.41% on
+VSS, against 0.4%) was at bank clock buffers at the end of a row beside an SRAM, fed by the rails from one side only.
+Rows end 2 um short of each SRAM (the halo), and the nearest M5 strap can be up to 2.7 um further in. After the tree
+is built, ``cts_clear_macro_sides`` (``flow/scripts/cts_hooks.tcl``) moves every clock buffer within 5 um of an SRAM's
+side out to 5 um, ahead of timing repair and legalization:
+
+.. code-block:: text
+
+   cts_hooks: 72 clock buffers moved 5.0 um clear of a macro's side
+
+**Threads.** The partition's flow runs at twelve threads (``RA_THREADS``), since nothing else runs beside its route.
+CI passes ``RA_THREADS=5`` as before.
+
+Stages
+------
+
+.. code-block:: text
+
+   synthesis        64,130 cells, 9,688 flops, 8,311.0 um2 (as the second layout)
+   placement        worst setup +98.7 ps at SS with ideal clocks (in_ready[7])
+   clock tree       ingress tree: 3 delay buffers, its registers at 350.2 ps, all at 346.3 ps (slow)
+                    repair: 4,483 hold endpoints, 8,257 hold buffers
+   global route     no overflow (M2 33.6%, M7 9.0%), 764,839 um; repair: 18 setup endpoints (4 cells resized),
+                    622 hold endpoints (647 hold buffers), 8 slew nets (16 buffers)
+   detailed route   5,768 s (1 h 36 min) at twelve threads, 28,002 violations after the first pass, none after
+                    the ninth
+
+Cell ECO in the route step
+--------------------------
+
+The routed wires, extracted in the hook's own session, read no hold or setup miss before the ECO, unlike the second
+layout's (-6.5 ps hold after its swaps):
+
+.. code-block:: text
+
+   eco: cells before: worst setup 1.0 ps, worst hold 3.2 ps, setup endpoints 0, hold endpoints 0, slew misses 6
+   eco_cells: before: hold endpoints under 0: 0, under 2: 0, under 4: 2, under 6: 2, under 8: 14, under 10: 49, under 14: 497
+   eco: setup round 1, 36 stages under 5 ps, 16 cells moved to a faster flavor
+   eco: hold round 1, 1100 stages under 14 ps, 153 cells moved to the slow flavor
+   eco_cells: hold round 1, 25 endpoints under 10 ps, 25 buffers added
+   eco: cells after 25 hold buffers: worst setup 9.3 ps, worst hold 10.1 ps, setup endpoints 0, hold endpoints 0, slew misses 6
+   [INFO RSZ-0038] Inserted 23 buffers in 18 nets.
+   eco: cells after repair_design: worst setup 9.3 ps, worst hold 10.1 ps, setup endpoints 0, hold endpoints 0, slew misses 0
+   eco_cells: 50 instances new or changed
+
+The 25 hold buffers went in front of scan inputs of ingress and bank registers and two ingress data inputs, each from
+between 3.2 and 10.0 ps to about 20 ps. The router's second pass again worked over every tile, but started from the
+routed wires: 2,772 violations after its first pass (28,002 in the first route), none after its seventh. The hook took
+3,006 s in all (50 min: extraction, the edits, pin access again and a second pass of 37 min 47 s), against 1 h 36 min
+for the first route. The second layout's cell session, in a session of its own, had not finished its detailed route
+when it was stopped.
+
+Fill step
+---------
+
+The swap ECO read the final extraction (flow's own, both corners in one session) and ended with no miss:
+
+.. code-block:: text
+
+   eco: before: worst setup 9.2 ps, worst hold 7.8 ps, setup endpoints 0, hold endpoints 0, slew misses 3
+   eco: hold round 1, 663 stages under 14 ps, 15 cells moved to the slow flavor
+   eco: load_slew22799 from HB1xp67_ASAP7_75t_L to HB1xp67_ASAP7_75t_SL for slew
+   eco: after slew swaps: worst setup 9.2 ps, worst hold 7.8 ps, setup endpoints 0, hold endpoints 0, slew misses 0
+
+The slew swap came after a first sign-off run on this layout's fill step without it (stopped once its electrical
+check had failed on three pins, worst ``u_dispatch/place11339/A`` at 0.347 ns against 0.32 ns). All three are on nets
+of one buffer that the route step's ``repair_design`` had added, an HB1xp67 cell, which the flow bars (``*xp*``): the
+route step does not set the dont-use list, and the ECO did not set it either. 7990079 sets it in the ECO; this layout
+was built before that commit, so ten HB1xp67 cells from the ECO stand in it. The fill step was then run again with the
+slew swap (``make -f $FLOW_HOME/Makefile ... finish`` at 2ca46fc), after a trial on a copy of the routed database gave
+the same three lines as above.
+
+Sign-off
+--------
+
+Before the whole run, ``signoff run signoff/bira_ra.toml --only ir,electrical,slack`` on this database passed every
+item and failed only on the pending rows that no longer had a miss under them. The rows for hold, setup, slew and IR
+were removed (24c6d52). Its IR items:
+
+.. code-block:: text
+
+   drop/VDD_RA  0.38943 % (at most 0.4), 2.73 mV at clkbuf_2_3_0_g_bank[3].u_bank/gated_clk (191.592, 114.21)
+   drop/VSS     0.38186 % (at most 0.4), 2.67 mV at clkbuf_2_3_0_g_bank[7].u_bank/gated_clk (179.064, 56.7)
+
+The worst VDD_RA point is the same bank 3 clock buffer as in the second layout (3.9 mV there). It stands 2.1 um west
+of ``g_bank[2]``'s SRAM, in the row just outside the SRAM's height, so the clearance, which moves only buffers in rows
+that end at an SRAM's side, left it where it was. Why its drop fell was not established: the two layouts differ in
+the 72 clock buffers moved clear of the SRAMs' sides and in the ECO (the second layout's had moved gated leaf buffers
+to other flavors). The margin is 0.01 points on both rails, so the row-end cause named for the second layout still
+stands at this buffer.
