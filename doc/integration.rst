@@ -500,7 +500,9 @@ that bring ``trst_n`` into clk are not on any chain either.
 Results
 -------
 
-The figures below will change with each new layout. Each names the run that made it.
+The figures below are release 1.0's and will change with each new layout. Each names the run that made it. The
+partition's third layout and the top built on it, which came after release 1.0, are in the README's table of targets
+and in ``runs/2026-12-21-third-layout.rst``; these notes have not yet been brought to them.
 
 .. list-table::
    :header-rows: 1

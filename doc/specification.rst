@@ -492,7 +492,10 @@ every engine searches and the compressor writes. The SRAM powers used are 2.0 mW
 fakeram_256x64 and 1.2 mW per fakeram7_256x34. These results are estimates, because the SRAM views are abstract.
 Inside the partition the worst drop is at clock buffers at the end of a row beside an SRAM: no M5 strap reaches into
 the SRAM's halo, so the M1 and M2 rails feed such a cell from one side only, over up to 1.7 um, and nearly half of the
-drop lies there (0.56% on VDD_RA and 0.41% on VSS, against 0.4%; still open).
+drop lay there in the second layout (0.56% on VDD_RA and 0.41% on VSS, against 0.4%). After the tree, the flow now
+moves every clock buffer in a row that ends at an SRAM's side to 5 um from it (2 um of halo and up to 2.7 um to the
+row's first M5 strap). The third layout reads 0.39% on VDD_RA and 0.38% on VSS, with its worst point at a bank clock
+buffer beside an SRAM's corner, which that rule does not reach; the margin is 0.01 points.
 
 Partition port budgets
 ----------------------

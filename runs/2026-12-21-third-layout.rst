@@ -111,3 +111,73 @@ that end at an SRAM's side, left it where it was. Why its drop fell was not esta
 the 72 clock buffers moved clear of the SRAMs' sides and in the ECO (the second layout's had moved gated leaf buffers
 to other flavors). The margin is 0.01 points on both rails, so the row-end cause named for the second layout still
 stands at this buffer.
+
+Whole runs
+----------
+
+``signoff run signoff/bira_ra.toml -j 8 --record`` and, started ten minutes later beside it,
+``signoff run signoff/hornby_bira.toml -j 7 --record``, with the configuration and pending list of 24c6d52:
+
+.. code-block:: text
+
+   SIGNOFF PASS bira_ra: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+   SIGNOFF OPEN hornby_bira (not signed off): 29 passed; open: levels; not applicable: frozen, antenna, faults, record
+   OPEN  levels       0 of 1 items passed, 0 s
+           fail bira_ra: no run of its own has judged this GDS; see 'signoff help levels'
+
+Running the two side by side was a mistake of this session: the top's power, ir and levels checks read the partition's
+run, which had not yet ended (``make signoff`` runs them one after the other). The top's power check loaded ``u_ra``
+with 0 W, so its power (6.88 mW) and its IR items (VDD_RA 0 mV, VSS 1.73%) leave the partition out, and those are the
+top's figures that ``--record`` wrote to ``runs/signoff.csv``. After the partition's run had ended,
+``signoff run signoff/hornby_bira.toml -j 4 --only power,ir,levels`` gave:
+
+.. code-block:: text
+
+   power total   pass 82.5 mW on the run test=workload, mode func, corner TT   (note: each bira_ra counts with the 75.62 mW of its own run)
+   drop/VDD      pass 1.0474 % (at most 2), 7.33 mV at u_image/u_ram/u_ram (9.44, 22.272)
+   drop/VSS      pass 1.9353 % (at most 2), 13.5 mV at u_image/u_ram/u_ram (9.44, 21.888)
+   drop/VDD_RA   pass 0.33729 % (at most 2), 2.36 mV at u_ra (153.483, 84.788)
+   levels bira_ra pass build/signoff/bira_ra/report.json says PASS
+   SIGNOFF PARTIAL hornby_bira (not signed off): 3 passed
+
+The top's pending row for levels was then removed, so the pending list is empty. A whole run of the top after the
+partition's has not been made; it is what remains for the design to be signed off.
+
+Other figures of the top's whole run: setup +75.9 ps at SS (func and ra_off), hold +7.1 ps at FF, port skew 53.0 ps
+at SS, deck clean on 107 of 532 windows, 0 router violations, [[rebuilt]] 13 of 13 (the committed models equal those
+that ``make views-abstract`` wrote from this top, eec7635), mutants 29 of 30 and 19 of 20.
+
+Project checks on the same databases
+------------------------------------
+
+``make flat-timing``: PASS, no negative slack in any mode or corner.
+
+.. code-block:: text
+
+   mode    corner     setup   setup TNS     hold violating           ingress          in_ready         into u_ra       out of u_ra       inside u_ra
+   func    slow       27.9         0.0     23.0       0/0         47.4/90.7       134.1/173.1         47.4/67.0        134.1/71.8         27.9/23.0
+   func    fast      218.3         0.0      7.1       0/0        218.3/17.4        254.4/91.7        218.3/17.4        254.4/18.1         548.2/8.0
+   shift   fast     1850.9         0.0      7.1       0/0       8960.9/28.2       9011.9/80.9       5797.7/28.2       5819.6/18.1        9298.2/9.1
+
+Hold inside ``u_ra`` reads +8.0 ps at FF in flat timing, as in the partition's own run: the 10 ps target of the route
+step's ECO left room for the flat context here.
+
+``make final-checks``: PASS, every step (floorplan and scan targets of both levels, isolation, UPF, four-state, scan
+shift). Utilization 51.0% of the top's core with the partition's contents counted (cells 11,180 um2, macros 13,901
+um2, core 49,219 um2); SLVT 20.1% over both levels (16,550 of 82,323 cells), 20.0% in the partition.
+
+``make views-check`` (models of ``make views-abstract`` against the top's whole run): FAIL on the TAP at SS, as at
+release 1.0, and within 4.2 ps everywhere else (92 of 104 comparisons pass):
+
+.. code-block:: text
+
+   FAIL func   slow TAP           hold            2 ports, worst tms: slack sign-off     55.3 ps, model     50.0 ps, difference   -5.3 ps
+   FAIL func   slow TAP           output hold     2 ports, worst tdo: slack sign-off  20176.2 ps, model  20184.1 ps, difference   +7.9 ps
+   FAIL func   slow TAP           output setup    2 ports, worst tdo: slack sign-off   1751.4 ps, model   1744.3 ps, difference   -7.1 ps
+   FAIL func   slow TAP           setup           2 ports, worst tms: slack sign-off  21702.0 ps, model  21707.4 ps, difference   +5.4 ps
+
+ra_off and shift read the same. The cause named in ``runs/2026-12-20-views.rst`` (lumped port capacitance on the
+TAP's long port nets) is still unproved, and the miss stays listed.
+
+Not done in this session: a whole run of the top after the partition's, ``signoff run --release`` at either level on
+these databases, and ``make signoff`` from a clean checkout in one piece.

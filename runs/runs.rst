@@ -278,3 +278,23 @@ macros.
      - router 0; deck clean
      - top IR 1.93%, bira_ra 0.56%
      - 2026-12-21-release.rst
+   * - third layout: cell ECO in the route step, clock buffers clear of SRAM sides, slew swaps
+     - bira_ra
+     - sign-off
+     - +9.6 (sign-off)
+     - 0
+     - +8.0 (sign-off)
+     - 0
+     - router 0; deck clean
+     - IR 0.39%; 58,325 cells
+     - 2026-12-21-third-layout.rst
+   * - top on the third layout's views
+     - hornby_bira
+     - sign-off
+     - +75.9 (sign-off)
+     - 0
+     - +7.1 (sign-off)
+     - 0
+     - router 0; deck clean
+     - VSS 1.94%, levels pass (--only run after the partition)
+     - 2026-12-21-third-layout.rst
