@@ -121,9 +121,9 @@ The test command, which CI runs through `.ci/run`:
 It runs the reference model's self-test, `signoff run --only lock,design,bench,coverage,mutants` at both levels, the
 partition's flow through global placement with its constraint, macro and supply checks, `signoff run --early` at both
 levels, and the floorplan and scan target check with its negative test. The benches of the two levels and the
-partition's placement run side by side, five cores each. On a clean clone at commit 9b9e3bd, with an empty HOME,
-it passed in 1,039 s (17.3 minutes) on this 15-core machine, beside the partition's placement at twelve threads. The
-commits after it change the route and fill steps, which CI does not run, the views, the pending list and documents.
+partition's placement run side by side, five cores each. On a clean clone at commit adc8ed2, with an empty HOME,
+it passed in 1,018 s (17.0 minutes) on this 15-core machine, beside `make views` on four cores (1,039 s at 9b9e3bd
+beside the partition's placement). The commit after it changes a picture only.
 
 Other targets:
 
