@@ -125,7 +125,7 @@ Whole runs
    OPEN  levels       0 of 1 items passed, 0 s
            fail bira_ra: no run of its own has judged this GDS; see 'signoff help levels'
 
-Running the two side by side was a mistake of this session: the top's power, ir and levels checks read the partition's
+Running the two side by side was a mistake: the top's power, ir and levels checks read the partition's
 run, which had not yet ended (``make signoff`` runs them one after the other). The top's power check loaded ``u_ra``
 with 0 W, so its power (6.88 mW) and its IR items (VDD_RA 0 mV, VSS 1.73%) leave the partition out, and those are the
 top's figures that ``--record`` wrote to ``runs/signoff.csv``. After the partition's run had ended,
@@ -179,5 +179,5 @@ release 1.0, and within 4.2 ps everywhere else (92 of 104 comparisons pass):
 ra_off and shift read the same. The cause named in ``runs/2026-12-20-views.rst`` (lumped port capacitance on the
 TAP's long port nets) is still unproved, and the miss stays listed.
 
-Not done in this session: a whole run of the top after the partition's, ``signoff run --release`` at either level on
+Not done: a whole run of the top after the partition's, ``signoff run --release`` at either level on
 these databases, and ``make signoff`` from a clean checkout in one piece.
