@@ -12,33 +12,66 @@ FINAL_CHECKS = final-floorplan-ra final-floorplan-top final-isolation final-upf 
 
 # Each step runs in a make of its own, so that the top takes its partition
 # views from the database that ra-final has just written. One make would
-# have chosen the database before the partition was built.
-SIGNOFF_STEPS = ra-final top-final signoff-ra signoff-top flat-timing final-checks
+# have chosen the database before the partition was built. Steps joined by
+# '+' run side by side: the top's build (8 threads) beside the partition's
+# sign-off run (SIGNOFF_CORES), and the flat timing and final checks beside
+# the top's sign-off run, which must follow the partition's because its
+# levels check reads that run's report.
+SIGNOFF_STEPS = ra-final top-final+signoff-ra signoff-top+flat-timing+final-checks
 
 # Run every step even after a failure, time each, and fail at the end if any
 # failed. The top is not built after the partition failed, because a build
-# on a stale partition takes hours and proves nothing.
+# on a stale partition takes hours and proves nothing. A step that runs side
+# by side with others writes its output to FINAL_WORK/NAME-STEP.log, which is
+# printed once the group has ended.
 define run_steps
 mkdir -p $(FINAL_WORK); \
 summary=$(FINAL_WORK)/$(1).txt; \
 : > $$summary; \
 failed=0; \
-for step in $(2); do \
-  start=$$SECONDS; \
-  if [ $$step = top-final ] && grep -q '^FAIL ra-final ' $$summary; then \
-    echo "$(1): $$step not run, because ra-final failed"; \
-    result=FAIL; \
-  else \
+total=0; \
+for group in $(2); do \
+  steps=$$(echo $$group | tr + ' '); \
+  set -- $$steps; \
+  for step in $$steps; do \
+    total=$$((total + 1)); \
+    if [ $$step = top-final ] && grep -q '^FAIL ra-final ' $$summary; then \
+      echo "$(1): $$step not run, because ra-final failed"; \
+      echo "FAIL $$step 0 s" >> $$summary; \
+      rm -f $(FINAL_WORK)/$(1)-$$step.log; \
+      failed=$$((failed + 1)); \
+      continue; \
+    fi; \
     echo "$(1): running $$step"; \
-    if $(MAKE) --no-print-directory $$step; then result=PASS; else result=FAIL; fi; \
+    if [ $$# -eq 1 ]; then \
+      start=$$SECONDS; \
+      if $(MAKE) --no-print-directory $$step; then result=PASS; else result=FAIL; fi; \
+      echo "$$result $$step $$((SECONDS - start)) s" >> $$summary; \
+      echo "$(1): $$result $$step in $$((SECONDS - start)) s"; \
+      [ $$result = PASS ] || failed=$$((failed + 1)); \
+    else \
+      ( start=$$SECONDS; \
+        if $(MAKE) --no-print-directory $$step > $(FINAL_WORK)/$(1)-$$step.log 2>&1; then result=PASS; else result=FAIL; fi; \
+        echo "$$result $$step $$((SECONDS - start)) s" > $(FINAL_WORK)/$(1)-$$step.result ) & \
+    fi; \
+  done; \
+  if [ $$# -gt 1 ]; then \
+    wait; \
+    for step in $$steps; do \
+      [ -f $(FINAL_WORK)/$(1)-$$step.log ] || continue; \
+      sed "s/^/[$$step] /" $(FINAL_WORK)/$(1)-$$step.log; \
+      if [ -f $(FINAL_WORK)/$(1)-$$step.result ]; then line=$$(cat $(FINAL_WORK)/$(1)-$$step.result); \
+      else line="FAIL $$step 0 s"; fi; \
+      rm -f $(FINAL_WORK)/$(1)-$$step.result; \
+      echo "$$line" >> $$summary; \
+      echo "$(1): $$line" | sed 's/ \([0-9]*\) s$$/ in \1 s/'; \
+      case $$line in PASS*) ;; *) failed=$$((failed + 1));; esac; \
+    done; \
   fi; \
-  [ $$result = PASS ] || failed=$$((failed + 1)); \
-  echo "$$result $$step $$((SECONDS - start)) s" >> $$summary; \
-  echo "$(1): $$result $$step in $$((SECONDS - start)) s"; \
 done; \
 echo "$(1): summary"; \
 sed 's/^/  /' $$summary; \
-if [ $$failed -ne 0 ]; then echo "$(1): FAIL $$failed of $(words $(2)) steps failed"; exit 1; fi; \
+if [ $$failed -ne 0 ]; then echo "$(1): FAIL $$failed of $$total steps failed"; exit 1; fi; \
 echo "$(1): PASS every step passed"
 endef
 
