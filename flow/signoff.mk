@@ -99,12 +99,16 @@ NETCHECK_PASS = ^netcheck: [0-9]* passed, 0 failed$$
 signoff:
 	+@$(call run_steps,signoff,$(SIGNOFF_STEPS))
 
+# SIGNOFF_FLAGS = --record adds each level's verdict and figures to
+# runs/signoff.csv.
+SIGNOFF_FLAGS ?=
+
 # The verdict SIGNOFF OPEN exits 0, so only FAIL and ERROR stop here
 signoff-ra:
-	$(SIGNOFF) run signoff/bira_ra.toml -j $(SIGNOFF_CORES) --out build/signoff/bira_ra
+	$(SIGNOFF) run signoff/bira_ra.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out build/signoff/bira_ra
 
 signoff-top:
-	$(SIGNOFF) run signoff/hornby_bira.toml -j $(SIGNOFF_CORES) --out build/signoff/hornby_bira
+	$(SIGNOFF) run signoff/hornby_bira.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out build/signoff/hornby_bira
 
 flat-timing:
 	bash scripts/flat_timing.sh
