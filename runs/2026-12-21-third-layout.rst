@@ -179,5 +179,35 @@ release 1.0, and within 4.2 ps everywhere else (92 of 104 comparisons pass):
 ra_off and shift read the same. The cause named in ``runs/2026-12-20-views.rst`` (lumped port capacitance on the
 TAP's long port nets) is still unproved, and the miss stays listed.
 
-Not done: a whole run of the top after the partition's, ``signoff run --release`` at either level on
-these databases, and ``make signoff`` from a clean checkout in one piece.
+Whole run of the top after the partition's
+-------------------------------------------
+
+``signoff run signoff/hornby_bira.toml -j 14 --record``, alone, after the partition's whole run above had ended
+(configuration and pending list of 24c6d52, unchanged since; flow of 2ca46fc), 27 min:
+
+.. code-block:: text
+
+   PASS  rebuilt      13 of 13 items passed, 20 s
+   PASS  power        5 of 5 items passed, 240 s
+   PASS  ir           3 of 3 items passed, 315 s
+   PASS  mutants      2 of 2 items passed, 988 s
+   PASS  lvs          7 of 7 items passed, 1370 s
+   PASS  drc          3 of 3 items passed, 1619 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        4 of 4 items passed, 0 s
+   SIGNOFF PASS hornby_bira: 30 passed; not applicable: frozen, antenna, faults, record
+
+   drop/VDD     1.0474 % (at most 2), 7.33 mV at u_image/u_ram/u_ram (9.44, 22.272)
+   drop/VSS     1.9353 % (at most 2), 13.5 mV at u_image/u_ram/u_ram (9.44, 21.888)
+   drop/VDD_RA  0.33729 % (at most 2), 2.36 mV at u_ra (153.483, 84.788)
+   port_skew/func/SS/clk  0.05297 ns (at most 0.0625), u_iso/g_ready_stage[7].u_stage/pass$_SDFF_PN0_/CLK; 0 of 152 over
+   levels bira_ra  build/signoff/bira_ra/report.json says PASS
+
+Its figures equal those of the earlier whole run and of the run of power, ir and levels alone: setup +75.9 ps at SS,
+hold +7.1 ps at FF, power 82.5 mW with the partition counted, deck clean on 107 of 532 windows. ``--record`` wrote
+the top's power (82.5014 mW) over the 6.88 mW of the earlier run in ``runs/signoff.csv``. Both levels of the third
+layout are now signed off.
+
+Not done on these databases: ``signoff run --release`` at either level. The databases cannot be built again exactly
+at later commits, since 7990079 changes the route step's ECO, so ``make signoff`` from an empty ``build/`` builds a
+layout of its own.

@@ -296,5 +296,5 @@ macros.
      - +7.1 (sign-off)
      - 0
      - router 0; deck clean
-     - VSS 1.94%, levels pass (--only run after the partition)
+     - VSS 1.94%; SIGNOFF PASS in a whole run after the partition's
      - 2026-12-21-third-layout.rst

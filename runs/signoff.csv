@@ -36,7 +36,7 @@ hornby_bira,exceptions,43
 hornby_bira,hold_slack_ns,0.007078
 hornby_bira,max_delays_ns,31.25
 hornby_bira,period_ns,1.25
-hornby_bira,power_mw,6.88315
+hornby_bira,power_mw,82.5014
 hornby_bira,setup_slack_ns,0.07592
 hornby_bira,synth_cells,7344
 hornby_bira,timed_endpoints,9843

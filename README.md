@@ -18,11 +18,13 @@ notes for placing the block in the SoC are [doc/integration.rst](doc/integration
 
 The RTL was frozen at commit 70d0ff9, with three allocation engines. Two changes followed at f6fea0b, each with its
 reason in the specification's section on RTL freeze: the TAP no longer clears the image access from `trst_n`
-(review case D6), and the dispatcher's idle assertion starts at the first reset. The design is **not signed off**:
-the partition's whole run ends in SIGNOFF PASS, but the top's whole run ended in SIGNOFF OPEN, because it ran beside
-the partition's and judged levels, power and IR before the partition's run had ended, and no whole run of the top has
-been made since. [signoff/pending](signoff/pending) is empty: every item that the runs judged has passed in one of them,
-and the open step is that whole run of the top.
+(review case D6), and the dispatcher's idle assertion starts at the first reset.
+
+The third layout is **signed off at both levels**: the partition's whole run and then the top's whole run each end in
+SIGNOFF PASS, with the sign-off configuration and the empty [signoff/pending](signoff/pending) of 24c6d52, on databases
+built by the flow at 2ca46fc. Those databases cannot be built again exactly at later commits: 7990079 changes the
+route step's cell ECO, so `make signoff` at a later commit builds a layout of its own, which has not yet ended in a
+signed-off run. `signoff run --release` has not been run on the third layout.
 
 ### Third layout
 
@@ -36,12 +38,10 @@ dont-use cells in the ECO, which had taken HB1xp67 cells as slew buffers; the da
 Verdicts of the whole runs (`signoff run --record`), with the sign-off configuration and pending list of 24c6d52:
 
 * `bira_ra` **SIGNOFF PASS**: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record.
-* `hornby_bira` SIGNOFF OPEN: 29 passed; open: levels ("no run of its own has judged this GDS": the partition's run
-  was still going). The same run loaded `u_ra` with no power, so its power (6.88 mW) and IR figures, which it wrote to
-  `runs/signoff.csv`, leave the partition out. A run of power, ir and levels alone after the partition's
-  (`signoff run signoff/hornby_bira.toml --only power,ir,levels`) passes all three: 82.5 mW with the partition's
-  75.62 mW, VDD 1.05%, VSS 1.94%, VDD_RA 0.34%, and levels reads the partition's PASS. The pending list is empty, so
-  a whole run of the top after the partition's is what remains to sign the design off.
+* `hornby_bira` **SIGNOFF PASS**: 30 passed; not applicable: frozen, antenna, faults, record. This is its second whole
+  run. The first ran beside the partition's and ended in SIGNOFF OPEN on levels, because it read the partition's run
+  before that run had ended; the second ran alone after it, and `--record` replaced the first run's figures in
+  `runs/signoff.csv`.
 
 The figures in the table below come from these runs and from `make flat-timing` and `make final-checks` on the same
 databases, unless the row names another run.
@@ -78,12 +78,12 @@ static IR 0.56% on VDD_RA; the top's levels check; flat timing on the partition'
 | outline | about 1.5:1 at 53% | 273.834 x 183.33 um (50,202 um2, 1.49:1); 51.0% of the top's core with the partition's contents counted (50 to 56% allowed) | `make final-checks` |
 | setup, bira_ra | no negative slack | +9.6 ps at SS | whole run, bira_ra |
 | hold, bira_ra | no negative slack | +8.0 ps at FF, +23.0 ps at SS | whole run, bira_ra |
-| setup and hold, hornby_bira | no negative slack | setup +75.9 ps at SS (func and ra_off); hold +7.1 ps at FF | whole run, hornby_bira |
+| setup and hold, hornby_bira | no negative slack | setup +75.9 ps at SS (func and ra_off); hold +7.1 ps at FF | whole runs, hornby_bira |
 | flat timing across both levels | no negative slack | setup +27.9 ps at SS; hold +7.1 ps at FF; inside `u_ra` hold +8.0 ps at FF; across the boundary hold +17.4 ps into and +18.1 ps out of `u_ra` | `make flat-timing` |
 | ports against the mean clock arrival | 62.5 ps | bira_ra 62.2 ps at SS (`g_ingress[4]`, 0 of 1,974 over); hornby_bira 53.0 ps at SS (0 of 152 over) | whole runs, clocks |
 | rtl proof of the partition | every register | 6 of 6 items, 9,633 registers | whole run, bira_ra |
-| static IR drop at 1.25 x peak (estimate) | bira_ra 0.4%, top 2.0% | bira_ra VDD_RA 0.39%, VSS 0.38%; hornby_bira VDD 1.05%, VDD_RA 0.34%, VSS 1.94% | whole run, bira_ra; `--only power,ir,levels`, hornby_bira |
-| power in the peak window (estimate) | stated | bira_ra 75.6 mW; top 82.5 mW with the partition counted | whole run, bira_ra; `--only power,ir,levels`, hornby_bira |
+| static IR drop at 1.25 x peak (estimate) | bira_ra 0.4%, top 2.0% | bira_ra VDD_RA 0.39%, VSS 0.38%; hornby_bira VDD 1.05%, VDD_RA 0.34%, VSS 1.94% | whole runs |
+| power in the peak window (estimate) | stated | bira_ra 75.6 mW; top 82.5 mW with the partition counted | whole runs |
 | slew | 0.32 ns at SS | bira_ra 0.314 ns worst; hornby_bira within | whole runs, electrical |
 | unclamped crossings, isolation, UPF | none | 0 of 166; UPF strategies match the clamps | `make final-checks` |
 | four-state simulation with VDD_RA off | no unknown | none | `make final-checks` |
@@ -132,7 +132,7 @@ Other targets:
 | `make unit-test` | unit benches |
 | `make vectors` | regenerates `tests/cases/` from the reference model |
 | `make ra-final`, `make top-final` | each level from RTL to GDS; the top takes the partition's views from its newest database |
-| `make signoff` | both levels to GDS, `signoff run` at each level, the flat timing and the checks on the final results |
+| `make signoff` | both levels to GDS, `signoff run` at each level, the flat timing and the checks on the final results: the top's build runs beside the partition's sign-off run, and the flat timing and checks beside the top's (`SIGNOFF_FLAGS=--record` records both runs in `runs/signoff.csv`) |
 | `make flat-timing` | timing of both final netlists together in OpenSTA, each mode and corner |
 | `make final-checks` | floorplan and Vt, isolation, UPF, four-state and scan shift checks on the final results |
 | `make views` | hand-off views in `build/views/` from the final databases: merged GDS, LEF, netlists, SPEF, SDC, UPF, a Liberty model for each mode at SS and FF, IR maps from the sign-off runs and the isolation checks; `make views-update` copies the LEF and models to `views/hornby_bira/`, and `make views-check` compares the models with the top's sign-off timing |
