@@ -663,5 +663,7 @@ ingress inputs and its port-register limit.
   and IR drop are estimates. The image SRAM has a typical view only, derated by 10% at every corner.
 * IR drop is static only, at 1.25 times the peak window of the testbench's workload run.
 * Scan capture is not timed in any mode.
-* The timing models hold their ports' wires as lumped capacitance, so the TAP ports, whose nets are the longest, read
-  up to 7.1 ps away from sign-off at SS (see Results).
+* The timing models hold their ports' wires as lumped capacitance. The ``tck`` port net runs 87 um to its first clock
+  buffer (8.56 fF of wire), and its RC delay, which a Liberty pin cannot hold, moves the TAP ports up to 7.1 ps away
+  from sign-off at SS at release 1.0 (see Results) and up to 7.9 ps on the third layout. ``make views-port-net`` times
+  the path both ways.

@@ -32,7 +32,7 @@ VIEWS_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile WORK_HOME=$(C
 VIEWS_TOP_ORFS = $(VIEWS_ORFS) DESIGN_CONFIG=$(CURDIR)/flow/hornby_bira/config.mk
 VIEWS_RA_ORFS = $(VIEWS_ORFS) DESIGN_CONFIG=$(CURDIR)/flow/bira_ra/config.mk
 
-.PHONY: views views-files views-abstract views-update views-check views-check-negative
+.PHONY: views views-files views-abstract views-update views-check views-check-negative views-port-net
 
 # The files are built side by side, at most four tools at a time, each on
 # one thread. The partition's timing views come first, because the top's
@@ -155,3 +155,23 @@ views-check:
 
 views-check-negative:
 	VIEWS_DIR=$(VIEWS_DIR) VIEWS_COMPARE_ARGS="$(VIEWS_COMPARE_ARGS)" bash flow/views/compare_negative.sh
+
+# One path of the top timed as sign-off does and as the models are written
+# (flow/views/port_net.tcl), at SS in func: make views-port-net PROBE_PORT=tck PROBE_TO=tdo
+PROBE_PORT ?= tck
+PROBE_TO ?= tdo
+views-port-net:
+	mkdir -p $(VIEWS_DIR)/probe
+	set -o pipefail; $(call views_port_net,signoff,) > $(VIEWS_DIR)/probe/$(PROBE_PORT)_$(PROBE_TO)_signoff.txt
+	set -o pipefail; slew=$$(sed -n 's/^port_net: $(PROBE_PORT) slew: rise \([0-9.]*\) fall \([0-9.]*\)$$/\1 \2/p' \
+	  $(VIEWS_DIR)/probe/$(PROBE_PORT)_$(PROBE_TO)_signoff.txt); test -n "$$slew"; \
+	  $(call views_port_net,model,$$slew) > $(VIEWS_DIR)/probe/$(PROBE_PORT)_$(PROBE_TO)_model.txt
+	grep -h -A16 '^port_net: [sm]' $(VIEWS_DIR)/probe/$(PROBE_PORT)_$(PROBE_TO)_signoff.txt \
+	  $(VIEWS_DIR)/probe/$(PROBE_PORT)_$(PROBE_TO)_model.txt
+
+define views_port_net
+$(VIEWS_TOP_ORFS) --silent run CORNERS=slow RUN_SCRIPT=$(CURDIR)/flow/views/port_net.tcl \
+  RUN_LOG_NAME_STEM=port_net_$(1) PROBE_PORT=$(PROBE_PORT) PROBE_TO=$(PROBE_TO) PROBE_CONDITION=$(1) \
+  PROBE_SLEW="$(2)" VIEW_MODE=func VIEW_DB=$(CURDIR)/$(VIEWS_TOP_DB) VIEW_SPEF=$(CURDIR)/$(VIEWS_SPEF_slow) \
+  VIEW_SDC=$(CURDIR)/constraints/hornby_bira_func.sdc | grep -v '^\[WARNING\|^Warning'
+endef

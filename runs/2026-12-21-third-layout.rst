@@ -176,8 +176,33 @@ release 1.0, and within 4.2 ps everywhere else (92 of 104 comparisons pass):
    FAIL func   slow TAP           output setup    2 ports, worst tdo: slack sign-off   1751.4 ps, model   1744.3 ps, difference   -7.1 ps
    FAIL func   slow TAP           setup           2 ports, worst tms: slack sign-off  21702.0 ps, model  21707.4 ps, difference   +5.4 ps
 
-ra_off and shift read the same. The cause named in ``runs/2026-12-20-views.rst`` (lumped port capacitance on the
-TAP's long port nets) is still unproved, and the miss stays listed.
+ra_off and shift read the same. The miss stays listed.
+
+**Cause of the TAP miss.** ``make views-port-net`` (``flow/views/port_net.tcl``, added after these runs) times the
+path from ``tck`` to ``tdo`` on the routed top at SS in func twice, each in a session of its own: as sign-off does
+(the BUFx4_ASAP7_75t_R driving cell into the port net's parasitics), and as ``flow/views/timing_model.tcl`` writes the
+model (no driving cell, a ramp of sign-off's slew at the port). The ``tck`` port lies at (0, 155) um and its first
+clock buffer, ``clkbuf_0_tck``, at (9, 68) um, so the port net carries 8.56 fF of wire against 1.68 to 2.27 fF of pin:
+
+.. code-block:: text
+
+   sign-off:  10.83   47.05   27.92 20027.92 v tck (in)
+              41.75   38.77   49.44 20077.36 v clkbuf_0_tck/Y (BUFx24_ASAP7_75t_L)
+                                    20345.68   tdo arrival
+   model:     10.83   47.05    0.00 20000.00 v tck (in)
+              41.75   40.05   65.38 20065.38 v clkbuf_0_tck/Y (BUFx24_ASAP7_75t_L)
+                                    20334.04   tdo arrival
+
+From the port onwards the model's conditions give 334.0 ps to ``tdo`` where sign-off gives 317.8 ps: the ramp at the
+port reaches the first buffer 16 ps later than the driver's waveform does, because under sign-off the driver's own
+27.9 ps already spans part of the net's RC delay. The model's arc (332.9 ps at the chip's 5.36 fF on ``tdo``) holds
+that wire delay, and the chip of one model (``flow/views/check_model.tcl``) then adds the driver's delay into the
+pin's lumped 10.83 fF, 19.9 ps, where sign-off's driver reads 27.9 ps into the RC net. 19.9 + 332.9 = 352.8 ps against
+27.9 + 317.8 = 345.7 ps is the +7.1 ps that ``make views-check`` reads on ``tdo``'s output setup. The capture side of
+``tms`` reads the same net on the rising edge (driver 22.0 ps in the chip against 30.0 ps at sign-off), which gives
+its 5.3 ps. So the miss comes from the ``tck`` port net's resistance, which a Liberty pin cannot hold; a ``tck`` root
+buffer beside the port would shorten that net. The top has not been built with one.
+
 
 Whole run of the top after the partition's
 -------------------------------------------

@@ -90,7 +90,7 @@ static IR 0.56% on VDD_RA; the top's levels check; flat timing on the partition'
 | scan shift through every chain | every chain | every chain on the final netlists, and a cut chain fails | `make final-checks` |
 | SLVT share | at most 35% | 20.1% over both levels (16,550 of 82,323 cells), 20.0% in bira_ra | `make final-checks` |
 | DRC, LVS, router | clean | bira_ra deck clean (258 rules), LVS traced clean, 0 router violations; top deck clean on 107 of 532 windows, LVS traced clean, 0 router violations (bira_ra: deck on 87 of 432 windows) | whole runs |
-| timing models of the top against sign-off | within 5 ps | within 4.2 ps at every port group, mode and corner except the TAP at SS: `tdo` output hold +7.9 ps and setup -7.1 ps, `tms` input hold -5.3 ps and setup +5.4 ps (12 of 104 comparisons fail, a listed miss) | `make views-check` |
+| timing models of the top against sign-off | within 5 ps | within 4.2 ps at every port group, mode and corner except the TAP at SS: `tdo` output hold +7.9 ps and setup -7.1 ps, `tms` input hold -5.3 ps and setup +5.4 ps (12 of 104 comparisons fail, a listed miss; cause: the 87 um `tck` port net's RC delay, which a Liberty pin cannot hold, timed both ways by `make views-port-net`) | `make views-check` |
 
 ## Layout of the repository
 
@@ -135,4 +135,5 @@ Other targets:
 | `make signoff` | both levels to GDS, `signoff run` at each level, the flat timing and the checks on the final results: the top's build runs beside the partition's sign-off run, and the flat timing and checks beside the top's (`SIGNOFF_FLAGS=--record` records both runs in `runs/signoff.csv`) |
 | `make flat-timing` | timing of both final netlists together in OpenSTA, each mode and corner |
 | `make final-checks` | floorplan and Vt, isolation, UPF, four-state and scan shift checks on the final results |
+| `make views-port-net` | times one port's path on the routed top as sign-off does and as the models are written (default `tck` to `tdo`) |
 | `make views` | hand-off views in `build/views/` from the final databases: merged GDS, LEF, netlists, SPEF, SDC, UPF, a Liberty model for each mode at SS and FF, IR maps from the sign-off runs and the isolation checks; `make views-update` copies the LEF and models to `views/hornby_bira/`, and `make views-check` compares the models with the top's sign-off timing |
