@@ -500,9 +500,8 @@ that bring ``trst_n`` into clk are not on any chain either.
 Results
 -------
 
-The figures below are release 1.0's and will change with each new layout. Each names the run that made it. The
-partition's third layout and the top built on it, which came after release 1.0, are in the README's table of targets
-and in ``runs/2026-12-21-third-layout.rst``; these notes have not yet been brought to them.
+The figures below are release 1.1's, on the partition's third layout and the top built on it, and will change with
+each new layout. Each names the run that made it. Release 1.0's figures are in ``runs/2026-12-21-release.rst``.
 
 .. list-table::
    :header-rows: 1
@@ -511,21 +510,21 @@ and in ``runs/2026-12-21-third-layout.rst``; these notes have not yet been broug
      - What was run
      - Record
    * - top sign-off
-     - ``signoff run signoff/hornby_bira.toml --release`` on the top built by the flow at 8090e0c on the partition's
-       second layout
-     - Release 1.0 runs (``runs/2026-12-21-release.rst``), and the top's grid (``runs/2026-12-21-top-grid.rst``)
+     - ``signoff run signoff/hornby_bira.toml --release`` on the top built by the flow at 2ca46fc on the partition's
+       third layout
+     - Release 1.1 runs (``runs/2026-12-21-release-1.1.rst``)
    * - partition sign-off
-     - ``signoff run signoff/bira_ra.toml --release`` on the partition's second layout (flow at 7cabab3 and 3e0eacb)
-     - Release 1.0 runs, and the second layout of the partition (``runs/2026-12-20-ra-second-layout.rst``)
+     - ``signoff run signoff/bira_ra.toml --release`` on the partition's third layout (flow at 2ca46fc)
+     - Release 1.1 runs, and the third layout (``runs/2026-12-21-third-layout.rst``)
    * - final checks
      - ``make final-checks`` on the same final results
-     - Release 1.0 runs
+     - Third layout
    * - flat timing
      - ``make flat-timing`` on both final netlists with their SPEF
-     - Release 1.0 runs
+     - Third layout
    * - views
-     - ``make views`` and ``make views-check`` on the same final results and the release runs
-     - Release 1.0 runs
+     - ``make views`` and ``make views-check`` on the same final results and the top's whole run
+     - Third layout
 
 .. list-table::
    :header-rows: 1
@@ -536,82 +535,81 @@ and in ``runs/2026-12-21-third-layout.rst``; these notes have not yet been broug
      - Run
    * - verdict, top
      - SIGNOFF PASS
-     - SIGNOFF FAIL under ``--release``, 30 passed, failed: levels (the partition does not pass); without
-       ``--release`` SIGNOFF OPEN, 29 passed, open: levels
+     - SIGNOFF PASS under ``--release``, 31 passed
      - top sign-off
    * - verdict, partition
      - SIGNOFF PASS
-     - SIGNOFF FAIL under ``--release``, 25 passed, failed: ir, slack, electrical, each an item of the pending list
+     - SIGNOFF PASS under ``--release``, 28 passed
      - partition sign-off
    * - setup at SS, func and ra_off
      - 0 ps or more
-     - +68.5 ps (``in_valid[7]`` into ``u_ra``)
+     - +75.9 ps (``in_valid[7]`` into ``u_ra``)
      - top sign-off
    * - setup at SS, shift
      - 0 ps or more
-     - +1.76 ns
+     - +5.00 ns at the registers (``cfg_addr[2]`` into ``u_cfg``), +1.75 ns at the outputs (``tdo``)
      - top sign-off
    * - hold at FF, every mode
      - 0 ps or more
-     - +9.4 ps (``u_fuse_load/write_data[62]`` into the image SRAM)
+     - +7.1 ps (``u_cfg_clk/wdata[23]`` into a ring counter's scan input)
      - top sign-off
    * - setup at SS and hold at FF inside the partition
      - 0 ps or more
-     - setup -9.2 ps on 2 endpoints (``rst_n`` to two bank clock-gate enables), hold -7.9 ps at SS on 3 and -4.1 ps
-       at FF on 10 scan endpoints
+     - setup +9.6 ps (``rst_n`` to a bank clock-gate enable), hold +8.0 ps at FF and +23.0 ps at SS
      - partition sign-off
    * - partition port registers against its mean clock arrival
      - 62.5 ps
-     - 37.6 ps
+     - 62.2 ps (``g_ingress[4]``, 0 of 1,974 over)
      - partition sign-off
    * - both levels timed together, func and ra_off
      - 0 ps or more
-     - setup +25.1 ps at SS, hold -4.9 ps at SS and -4.2 ps at FF inside ``u_ra`` (the partition's own misses);
-       across the boundary hold +20.8 ps into and +6.3 ps out of ``u_ra``
+     - setup +27.9 ps at SS, hold +7.1 ps at FF; inside ``u_ra`` hold +8.0 ps at FF; across the boundary hold
+       +17.4 ps into and +18.1 ps out of ``u_ra``
      - flat timing
    * - both levels timed together, shift
      - 0 ps or more
-     - setup +1755.4 ps at SS, hold -4.2 ps at FF inside ``u_ra``
+     - setup +1850.9 ps and hold +7.1 ps at FF, inside ``u_ra`` hold +9.1 ps
      - flat timing
    * - mean clock arrival at the registers (insertion delay), SS
      -
-     - clk 358.4 ps, cfg_clk 69.7 ps, tck 119.7 ps
+     - clk 358.5 ps, cfg_clk 69.6 ps, tck 124.2 ps
      - top sign-off
    * - mean clock arrival at the registers (insertion delay), FF
      -
-     - clk 227.9 ps, cfg_clk 43.0 ps, tck 77.3 ps
+     - clk 226.5 ps, cfg_clk 42.9 ps, tck 81.3 ps
      - top sign-off
    * - port registers against the mean clock arrival, clk at SS
      - 62.5 ps
-     - 50.0 ps
+     - 53.0 ps
      - top sign-off
    * - timing models against sign-off
      - within 5 ps
-     - within 3.6 ps at every port group, mode and corner except the TAP at SS: output hold on ``tdo_en`` +7.1 ps and output setup -6.4 ps (6 of 104 comparisons fail)
+     - within 4.2 ps at every port group, mode and corner except the TAP at SS: ``tdo`` output hold +7.9 ps and
+       output setup -7.1 ps, ``tms`` hold -5.3 ps and setup +5.4 ps (12 of 104 comparisons fail)
      - views
    * - static IR drop of VDD at the top, at 1.25 times the peak window (estimate)
      - 2.0%
-     - 1.04% (7.3 mV) at the image SRAM
+     - 1.05% (7.3 mV) at the image SRAM
      - top sign-off
    * - static IR drop of VDD_RA at the top (estimate)
      - 2.0%
-     - 0.34% (2.35 mV) at ``u_ra``'s supply pins
+     - 0.34% (2.36 mV) at ``u_ra``'s supply pins
      - top sign-off
    * - static IR drop of VSS at the top (estimate)
      - 2.0%
-     - 1.93% (13.5 mV) at the image SRAM
+     - 1.94% (13.5 mV) at the image SRAM
      - top sign-off
    * - static IR drop of VDD_RA inside the partition (estimate)
      - 0.4%
-     - 0.56% (3.9 mV) at a clock buffer of a bank's tree
+     - 0.39% (2.73 mV) at a clock buffer of a bank's tree
      - partition sign-off
    * - static IR drop of VSS inside the partition (estimate)
      - 0.4%
-     - 0.41% (2.86 mV) at a clock buffer of a bank's tree
+     - 0.38% (2.67 mV) at a clock buffer of a bank's tree
      - partition sign-off
    * - power in the peak window at TT (estimate)
      -
-     - 82.0 mW, of which the partition 75.1 mW
+     - 82.5 mW, of which the partition 75.6 mW
      - top sign-off, partition sign-off
    * - partition outputs clamped
      - every one
@@ -644,7 +642,7 @@ and in ``runs/2026-12-21-third-layout.rst``; these notes have not yet been broug
      - top sign-off, partition sign-off
    * - LVS, metal traced to pins
      - clean
-     - 0 shorts, 0 of 9,560 nets open at the top, 0 of 75,956 in the partition
+     - 0 shorts, 0 of 9,496 nets open at the top, 0 of 76,192 in the partition
      - top sign-off, partition sign-off
 
 What was not checked
@@ -664,6 +662,5 @@ ingress inputs and its port-register limit.
 * IR drop is static only, at 1.25 times the peak window of the testbench's workload run.
 * Scan capture is not timed in any mode.
 * The timing models hold their ports' wires as lumped capacitance. The ``tck`` port net runs 87 um to its first clock
-  buffer (8.56 fF of wire), and its RC delay, which a Liberty pin cannot hold, moves the TAP ports up to 7.1 ps away
-  from sign-off at SS at release 1.0 (see Results) and up to 7.9 ps on the third layout. ``make views-port-net`` times
-  the path both ways.
+  buffer (8.56 fF of wire), and its RC delay, which a Liberty pin cannot hold, moves the TAP ports up to 7.9 ps away
+  from sign-off at SS (see Results). ``make views-port-net`` times the path both ways.

@@ -20,11 +20,24 @@ The RTL was frozen at commit 70d0ff9, with three allocation engines. Two changes
 reason in the specification's section on RTL freeze: the TAP no longer clears the image access from `trst_n`
 (review case D6), and the dispatcher's idle assertion starts at the first reset.
 
-The third layout is **signed off at both levels**: the partition's whole run and then the top's whole run each end in
-SIGNOFF PASS, with the sign-off configuration and the empty [signoff/pending](signoff/pending) of 24c6d52, on databases
-built by the flow at 2ca46fc. Those databases cannot be built again exactly at later commits: 7990079 changes the
-route step's cell ECO, so `make signoff` at a later commit builds a layout of its own, which has not yet ended in a
-signed-off run. `signoff run --release` has not been run on the third layout.
+The third layout is **signed off at both levels** and is release 1.1: the partition's whole run and then the top's
+whole run each end in SIGNOFF PASS, with the sign-off configuration and the empty [signoff/pending](signoff/pending)
+of 24c6d52, on databases built by the flow at 2ca46fc, and so do `signoff run --release` at both levels. Those
+databases cannot be built again exactly at later commits: 7990079 changes the route step's cell ECO, so `make signoff`
+at a later commit builds a layout of its own, which has not yet ended in a signed-off run.
+
+### Release 1.1
+
+Release 1.1 hands over the third layout (tag `release-1.1`, on the commit that adds this section). Verdicts of
+`signoff run --release` (`runs/2026-12-21-release-1.1.rst`), with the configuration, pending list and committed views of
+35a8f49:
+
+* `bira_ra` **SIGNOFF PASS**: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults.
+* `hornby_bira` **SIGNOFF PASS**: 31 passed; not applicable: frozen, antenna, faults.
+
+`make views` builds its hand-off views from these databases, and [doc/integration.rst](doc/integration.rst) gives its
+figures. Thin margins: static IR inside the partition (0.39% and 0.38% against 0.4%), the partition's port skew
+(62.2 ps against 62.5 ps) and the timing models of the TAP at SS (listed miss, see the table).
 
 ### Third layout
 
@@ -50,7 +63,7 @@ databases, unless the row names another run.
 
 Release 1.0 is commit ca8ea50 (tag `release-1.0`). It hands over the partition's second layout and the top built on
 it, and it is **not signed off**. Its databases were built on a machine that has since been replaced, and `make` at
-later commits builds the third layout instead:
+later commits builds later layouts instead:
 
 * `bira_ra`: the second layout, built by the flow at 7cabab3 with the hold margin and ECO of 3e0eacb
   (`runs/2026-12-20-ra-second-layout.rst`).
