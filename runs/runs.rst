@@ -298,3 +298,23 @@ macros.
      - router 0; deck clean
      - VSS 1.94%; SIGNOFF PASS in a whole run after the partition's
      - 2026-12-21-third-layout.rst
+   * - make signoff from an empty build/ at 26057af: partition with the ECO kept to the flow's cells
+     - bira_ra
+     - sign-off
+     - +13.8 (sign-off)
+     - 0
+     - +8.4 (sign-off)
+     - 0
+     - router 0; deck clean
+     - IR 0.39%; SIGNOFF PASS
+     - 2026-12-21-clean-signoff.rst
+   * - make signoff from an empty build/ at 26057af: top on that partition
+     - hornby_bira
+     - sign-off
+     - +98.2 (sign-off)
+     - 0
+     - +9.5 (sign-off)
+     - 0
+     - router 0; deck clean
+     - SIGNOFF FAIL on rebuilt (third layout's models committed); SIGNOFF PASS at 7904d2a with its own models
+     - 2026-12-21-clean-signoff.rst

@@ -20,15 +20,32 @@ The RTL was frozen at commit 70d0ff9, with three allocation engines. Two changes
 reason in the specification's section on RTL freeze: the TAP no longer clears the image access from `trst_n`
 (review case D6), and the dispatcher's idle assertion starts at the first reset.
 
-The third layout is **signed off at both levels** and is release 1.1: the partition's whole run and then the top's
-whole run each end in SIGNOFF PASS, with the sign-off configuration and the empty [signoff/pending](signoff/pending)
-of 24c6d52, on databases built by the flow at 2ca46fc, and so do `signoff run --release` at both levels. Those
-databases cannot be built again exactly at later commits: 7990079 changes the route step's cell ECO, so `make signoff`
-at a later commit builds a layout of its own, which has not yet ended in a signed-off run.
+The layout that `make` builds at this commit is **signed off at both levels**, with the empty
+[signoff/pending](signoff/pending): `make signoff SIGNOFF_FLAGS=--record` from an empty `build/` at 26057af
+(`runs/2026-12-21-clean-signoff.rst`) passed every step (both layouts, the partition's whole run, the flat timing and
+the final checks) except the top's whole run, which failed only on [[rebuilt]] because the committed models were then
+the third layout's. 7904d2a commits the models that run built; nothing that the flow reads changed, and the top's
+whole run, made again at 7904d2a on that run's databases, ends in SIGNOFF PASS. A `make signoff` that passes at one
+commit from an empty `build/` in one piece has therefore not been run: it takes 4 h 41 min here.
+
+The third layout, built by the flow at 2ca46fc before 7990079 changed the route step's cell ECO, is release 1.1 and is
+also signed off at both levels, under `--release` too.
+
+### Layout at this commit
+
+`make signoff SIGNOFF_FLAGS=--record` at 26057af, from an empty `build/` (`runs/2026-12-21-clean-signoff.rst`), with
+the top's whole run made again at 7904d2a:
+
+* `bira_ra` **SIGNOFF PASS**: 26 passed; not applicable: lock, frozen, antenna, rebuilt, levels, goals, faults, record.
+* `hornby_bira` **SIGNOFF PASS**: 29 passed; not applicable: lock, frozen, antenna, faults, record.
+* `make flat-timing` PASS and `make final-checks` PASS, in the same `make signoff`.
+
+The lock check was not applicable in those runs, because that clone had no locked limits beside it. `signoff lock` in
+the same clone, with the locked limits then copied beside it, gives LOCK PASS (0 of 2 locked files missing or changed).
 
 ### Release 1.1
 
-Release 1.1 hands over the third layout (tag `release-1.1`, on the commit that adds this section). Verdicts of
+Release 1.1 is commit b4cd38f (tag `release-1.1`) and hands over the third layout. Verdicts of
 `signoff run --release` (`runs/2026-12-21-release-1.1.rst`), with the configuration, pending list and committed views of
 35a8f49:
 
@@ -56,8 +73,8 @@ Verdicts of the whole runs (`signoff run --record`), with the sign-off configura
   before that run had ended; the second ran alone after it, and `--record` replaced the first run's figures in
   `runs/signoff.csv`.
 
-The figures in the table below come from these runs and from `make flat-timing` and `make final-checks` on the same
-databases, unless the row names another run.
+The figures in the table below come from the runs of the layout at this commit (`make signoff` at 26057af and the
+top's whole run at 7904d2a), unless the row names another run.
 
 ### Release 1.0
 
@@ -89,21 +106,21 @@ static IR 0.56% on VDD_RA; the top's levels check; flat timing on the partition'
 | gate-level simulation | every run passes | bira_ra 22 of 22; hornby_bira 22 of 22 | whole runs |
 | cells | about 48,000 | bira_ra 64,130 at synthesis, 73,965 placed (58,325 without buffers and ties) | whole run, bira_ra, size |
 | outline | about 1.5:1 at 53% | 273.834 x 183.33 um (50,202 um2, 1.49:1); 51.0% of the top's core with the partition's contents counted (50 to 56% allowed) | `make final-checks` |
-| setup, bira_ra | no negative slack | +9.6 ps at SS | whole run, bira_ra |
-| hold, bira_ra | no negative slack | +8.0 ps at FF, +23.0 ps at SS | whole run, bira_ra |
-| setup and hold, hornby_bira | no negative slack | setup +75.9 ps at SS (func and ra_off); hold +7.1 ps at FF | whole runs, hornby_bira |
-| flat timing across both levels | no negative slack | setup +27.9 ps at SS; hold +7.1 ps at FF; inside `u_ra` hold +8.0 ps at FF; across the boundary hold +17.4 ps into and +18.1 ps out of `u_ra` | `make flat-timing` |
-| ports against the mean clock arrival | 62.5 ps | bira_ra 62.2 ps at SS (`g_ingress[4]`, 0 of 1,974 over); hornby_bira 53.0 ps at SS (0 of 152 over) | whole runs, clocks |
+| setup, bira_ra | no negative slack | +13.8 ps at SS | whole run, bira_ra |
+| hold, bira_ra | no negative slack | +8.4 ps at FF, +23.0 ps at SS | whole run, bira_ra |
+| setup and hold, hornby_bira | no negative slack | setup +98.2 ps at SS (func and ra_off); hold +9.5 ps at FF | whole run, hornby_bira |
+| flat timing across both levels | no negative slack | setup +27.9 ps at SS; hold +8.4 ps at FF; inside `u_ra` hold +8.4 ps at FF; across the boundary hold +19.0 ps into and +14.6 ps out of `u_ra` | `make flat-timing` |
+| ports against the mean clock arrival | 62.5 ps | bira_ra 62.2 ps at SS (`g_ingress[4]`, 0 of 1,974 over); hornby_bira 50.0 ps at SS (0 of 152 over) | whole runs, clocks |
 | rtl proof of the partition | every register | 6 of 6 items, 9,633 registers | whole run, bira_ra |
-| static IR drop at 1.25 x peak (estimate) | bira_ra 0.4%, top 2.0% | bira_ra VDD_RA 0.39%, VSS 0.38%; hornby_bira VDD 1.05%, VDD_RA 0.34%, VSS 1.94% | whole runs |
+| static IR drop at 1.25 x peak (estimate) | bira_ra 0.4%, top 2.0% | bira_ra VDD_RA 0.39%, VSS 0.38%; hornby_bira VDD 1.08%, VDD_RA 0.34%, VSS 1.93% | whole runs |
 | power in the peak window (estimate) | stated | bira_ra 75.6 mW; top 82.5 mW with the partition counted | whole runs |
-| slew | 0.32 ns at SS | bira_ra 0.314 ns worst; hornby_bira within | whole runs, electrical |
+| slew | 0.32 ns at SS | bira_ra 0.285 ns worst; hornby_bira within | whole runs, electrical |
 | unclamped crossings, isolation, UPF | none | 0 of 166; UPF strategies match the clamps | `make final-checks` |
 | four-state simulation with VDD_RA off | no unknown | none | `make final-checks` |
 | scan shift through every chain | every chain | every chain on the final netlists, and a cut chain fails | `make final-checks` |
-| SLVT share | at most 35% | 20.1% over both levels (16,550 of 82,323 cells), 20.0% in bira_ra | `make final-checks` |
+| SLVT share | at most 35% | 20.1% over both levels (16,529 of 82,418 cells), 20.0% in bira_ra | `make final-checks` |
 | DRC, LVS, router | clean | bira_ra deck clean (258 rules), LVS traced clean, 0 router violations; top deck clean on 107 of 532 windows, LVS traced clean, 0 router violations (bira_ra: deck on 87 of 432 windows) | whole runs |
-| timing models of the top against sign-off | within 5 ps | within 4.2 ps at every port group, mode and corner except the TAP at SS: `tdo` output hold +7.9 ps and setup -7.1 ps, `tms` input hold -5.3 ps and setup +5.4 ps (12 of 104 comparisons fail, a listed miss; cause: the 87 um `tck` port net's RC delay, which a Liberty pin cannot hold, timed both ways by `make views-port-net`) | `make views-check` |
+| timing models of the top against sign-off | within 5 ps | within 4.2 ps at every port group, mode and corner except the TAP at SS: `tdo` output hold +7.9 ps and setup -7.1 ps, `tms` input hold -5.3 ps and setup +5.4 ps (12 of 104 comparisons fail, a listed miss; cause: the 87 um `tck` port net's RC delay, which a Liberty pin cannot hold, timed both ways by `make views-port-net`) | `make views-check` on the third layout (not run on the layout at this commit) |
 
 ## Layout of the repository
 
