@@ -104,13 +104,28 @@ sign-off was then run again in the same folder, at 7904d2a, on the databases of 
 Its figures equal those of the run inside ``make signoff``, and ``--record`` left ``runs/signoff.csv`` as 7904d2a
 committed it. 22 min at fourteen jobs.
 
+Views
+-----
+
+``make views`` and then ``make views-check`` in the same clone at 7904d2a, after the top's run there: views PASS in
+517 s; views-check FAIL on the TAP at SS only, as on the third layout, and within 4.2 ps everywhere else (92 of 104
+comparisons pass):
+
+.. code-block:: text
+
+   FAIL ra_off slow TAP           hold            2 ports, worst tms: slack sign-off     49.5 ps, model     43.8 ps, difference   -5.7 ps
+   FAIL ra_off slow TAP           output hold     2 ports, worst tdo: slack sign-off  20169.0 ps, model  20176.6 ps, difference   +7.6 ps
+   FAIL ra_off slow TAP           output setup    2 ports, worst tdo: slack sign-off   1759.4 ps, model   1752.6 ps, difference   -6.9 ps
+   FAIL ra_off slow TAP           setup           2 ports, worst tms: slack sign-off  21715.0 ps, model  21720.7 ps, difference   +5.7 ps
+
+func and shift read the same. The cause is the ``tck`` port net's RC delay (``runs/2026-12-21-third-layout.rst``).
+
 Not done
 --------
 
 * A ``make signoff`` that passes in one piece at one commit from an empty ``build/``. The run above is in one piece
   at 26057af, and the top's sign-off alone was made again at 7904d2a. Building again at 7904d2a takes 4 h 41 min.
-* ``signoff run --release`` on this layout, ``make views`` and ``make views-check`` on it. Release 1.1 is the third
-  layout (``runs/2026-12-21-release-1.1.rst``).
+* ``signoff run --release`` on this layout. Release 1.1 is the third layout (``runs/2026-12-21-release-1.1.rst``).
 
 Margins that stay thin, as on the third layout: static IR on both partition rails (0.39% and 0.38% against 0.4%) and
 the partition's port skew (62.2 ps against 62.5 ps).

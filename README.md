@@ -120,7 +120,7 @@ static IR 0.56% on VDD_RA; the top's levels check; flat timing on the partition'
 | scan shift through every chain | every chain | every chain on the final netlists, and a cut chain fails | `make final-checks` |
 | SLVT share | at most 35% | 20.1% over both levels (16,529 of 82,418 cells), 20.0% in bira_ra | `make final-checks` |
 | DRC, LVS, router | clean | bira_ra deck clean (258 rules), LVS traced clean, 0 router violations; top deck clean on 107 of 532 windows, LVS traced clean, 0 router violations (bira_ra: deck on 87 of 432 windows) | whole runs |
-| timing models of the top against sign-off | within 5 ps | within 4.2 ps at every port group, mode and corner except the TAP at SS: `tdo` output hold +7.9 ps and setup -7.1 ps, `tms` input hold -5.3 ps and setup +5.4 ps (12 of 104 comparisons fail, a listed miss; cause: the 87 um `tck` port net's RC delay, which a Liberty pin cannot hold, timed both ways by `make views-port-net`) | `make views-check` on the third layout (not run on the layout at this commit) |
+| timing models of the top against sign-off | within 5 ps | within 4.2 ps at every port group, mode and corner except the TAP at SS: `tdo` output hold +7.6 ps and setup -6.9 ps, `tms` input hold -5.7 ps and setup +5.7 ps (12 of 104 comparisons fail, a listed miss; cause: the 87 um `tck` port net's RC delay, which a Liberty pin cannot hold, timed both ways by `make views-port-net` on the third layout) | `make views-check` at 7904d2a |
 
 ## Layout of the repository
 
