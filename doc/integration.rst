@@ -500,8 +500,9 @@ that bring ``trst_n`` into clk are not on any chain either.
 Results
 -------
 
-The figures below are release 1.1's, on the partition's third layout and the top built on it, and will change with
-each new layout. Each names the run that made it. Release 1.0's figures are in ``runs/2026-12-21-release.rst``.
+The figures below are release 1.2's, on the layout that ``make`` builds at its commit: the partition and the top
+built by ``make signoff`` from an empty ``build/``. They will change with each new layout. Each names the run that made
+it. Release 1.1's figures are in ``runs/2026-12-21-release-1.1.rst``, release 1.0's in ``runs/2026-12-21-release.rst``.
 
 .. list-table::
    :header-rows: 1
@@ -510,21 +511,21 @@ each new layout. Each names the run that made it. Release 1.0's figures are in `
      - What was run
      - Record
    * - top sign-off
-     - ``signoff run signoff/hornby_bira.toml --release`` on the top built by the flow at 2ca46fc on the partition's
-       third layout
-     - Release 1.1 runs (``runs/2026-12-21-release-1.1.rst``)
+     - ``signoff run signoff/hornby_bira.toml --release`` on the top that ``make signoff`` built from an empty
+       ``build/`` at 26057af
+     - Release 1.2 runs (``runs/2026-12-21-release-1.2.rst``)
    * - partition sign-off
-     - ``signoff run signoff/bira_ra.toml --release`` on the partition's third layout (flow at 2ca46fc)
-     - Release 1.1 runs, and the third layout (``runs/2026-12-21-third-layout.rst``)
+     - ``signoff run signoff/bira_ra.toml --release`` on the partition that the same ``make signoff`` built
+     - Release 1.2 runs, and ``make signoff`` from an empty build folder (``runs/2026-12-21-clean-signoff.rst``)
    * - final checks
-     - ``make final-checks`` on the same final results
-     - Third layout
+     - ``make final-checks`` on the same final results, inside that ``make signoff``
+     - ``make signoff`` from an empty build folder
    * - flat timing
-     - ``make flat-timing`` on both final netlists with their SPEF
-     - Third layout
+     - ``make flat-timing`` on both final netlists with their SPEF, inside that ``make signoff``
+     - ``make signoff`` from an empty build folder
    * - views
-     - ``make views`` and ``make views-check`` on the same final results and the top's whole run
-     - Third layout
+     - ``make views`` and ``make views-check`` on the same final results and the top's whole run, at 7904d2a
+     - ``make signoff`` from an empty build folder
 
 .. list-table::
    :header-rows: 1
@@ -543,19 +544,19 @@ each new layout. Each names the run that made it. Release 1.0's figures are in `
      - partition sign-off
    * - setup at SS, func and ra_off
      - 0 ps or more
-     - +75.9 ps (``in_valid[7]`` into ``u_ra``)
+     - +98.2 ps (``in_valid[7]`` into ``u_ra``)
      - top sign-off
    * - setup at SS, shift
      - 0 ps or more
-     - +5.00 ns at the registers (``cfg_addr[2]`` into ``u_cfg``), +1.75 ns at the outputs (``tdo``)
+     - +4.99 ns at the registers (``cfg_addr[2]`` into ``u_cfg``), +1.76 ns at the outputs (``tdo``)
      - top sign-off
    * - hold at FF, every mode
      - 0 ps or more
-     - +7.1 ps (``u_cfg_clk/wdata[23]`` into a ring counter's scan input)
+     - +9.5 ps (``u_fuse_load/write_data[4]`` into the image SRAM's write data)
      - top sign-off
    * - setup at SS and hold at FF inside the partition
      - 0 ps or more
-     - setup +9.6 ps (``rst_n`` to a bank clock-gate enable), hold +8.0 ps at FF and +23.0 ps at SS
+     - setup +13.8 ps (``rst_n`` to a bank clock-gate enable), hold +8.4 ps at FF and +23.0 ps at SS
      - partition sign-off
    * - partition port registers against its mean clock arrival
      - 62.5 ps
@@ -563,33 +564,33 @@ each new layout. Each names the run that made it. Release 1.0's figures are in `
      - partition sign-off
    * - both levels timed together, func and ra_off
      - 0 ps or more
-     - setup +27.9 ps at SS, hold +7.1 ps at FF; inside ``u_ra`` hold +8.0 ps at FF; across the boundary hold
-       +17.4 ps into and +18.1 ps out of ``u_ra``
+     - setup +27.9 ps at SS, hold +8.4 ps at FF; inside ``u_ra`` hold +8.4 ps at FF; across the boundary hold
+       +19.0 ps into and +14.6 ps out of ``u_ra``
      - flat timing
    * - both levels timed together, shift
      - 0 ps or more
-     - setup +1850.9 ps and hold +7.1 ps at FF, inside ``u_ra`` hold +9.1 ps
+     - setup +1759.4 ps at SS and hold +9.1 ps at FF, inside ``u_ra`` hold +9.1 ps
      - flat timing
    * - mean clock arrival at the registers (insertion delay), SS
      -
-     - clk 358.5 ps, cfg_clk 69.6 ps, tck 124.2 ps
+     - clk 337.0 ps, cfg_clk 69.6 ps, tck 121.3 ps
      - top sign-off
    * - mean clock arrival at the registers (insertion delay), FF
      -
-     - clk 226.5 ps, cfg_clk 42.9 ps, tck 81.3 ps
+     - clk 214.8 ps, cfg_clk 42.9 ps, tck 78.5 ps
      - top sign-off
    * - port registers against the mean clock arrival, clk at SS
      - 62.5 ps
-     - 53.0 ps
+     - 50.0 ps
      - top sign-off
    * - timing models against sign-off
      - within 5 ps
-     - within 4.2 ps at every port group, mode and corner except the TAP at SS: ``tdo`` output hold +7.9 ps and
-       output setup -7.1 ps, ``tms`` hold -5.3 ps and setup +5.4 ps (12 of 104 comparisons fail)
+     - within 4.2 ps at every port group, mode and corner except the TAP at SS: ``tdo`` output hold +7.6 ps and
+       output setup -6.9 ps, ``tms`` hold -5.7 ps and setup +5.7 ps (12 of 104 comparisons fail)
      - views
    * - static IR drop of VDD at the top, at 1.25 times the peak window (estimate)
      - 2.0%
-     - 1.05% (7.3 mV) at the image SRAM
+     - 1.08% (7.54 mV) at a clock buffer (``clkbuf_3_2_0_clk``)
      - top sign-off
    * - static IR drop of VDD_RA at the top (estimate)
      - 2.0%
@@ -597,7 +598,7 @@ each new layout. Each names the run that made it. Release 1.0's figures are in `
      - top sign-off
    * - static IR drop of VSS at the top (estimate)
      - 2.0%
-     - 1.94% (13.5 mV) at the image SRAM
+     - 1.93% (13.5 mV) at the image SRAM
      - top sign-off
    * - static IR drop of VDD_RA inside the partition (estimate)
      - 0.4%
@@ -630,7 +631,7 @@ each new layout. Each names the run that made it. Release 1.0's figures are in `
      - final checks
    * - scan chains 0 to 15
      - every chain shifts
-     - 603 flops each, inverting. Chains 5, 10 and 15 have 604 flops and do not invert.
+     - 603 flops each, inverting, except chain 15: 604 flops, not inverting
      - final checks
    * - scan chains 16 to 18
      - every chain shifts
@@ -642,15 +643,14 @@ each new layout. Each names the run that made it. Release 1.0's figures are in `
      - top sign-off, partition sign-off
    * - LVS, metal traced to pins
      - clean
-     - 0 shorts, 0 of 9,496 nets open at the top, 0 of 76,192 in the partition
+     - 0 shorts, 0 of 9,598 nets open at the top, 0 of 76,192 in the partition
      - top sign-off, partition sign-off
 
 What was not checked
 --------------------
 
-The design is not signed off. Both levels end in SIGNOFF OPEN, and every miss is listed with its figure and cause in
-``signoff/pending``. The IR drop of every rail at both levels exceeds its share, and the partition misses hold on
-ingress inputs and its port-register limit.
+Both levels end in SIGNOFF PASS, under ``--release`` too, with an empty ``signoff/pending``. What those runs and the
+project's own checks do not cover:
 
 * LVS. The kit has no LVS deck. The GDS's metal and vias were traced to the cells' pins, and no device was extracted.
   At the top the partition was traced to its pins, and its own run traced its inside.
@@ -661,6 +661,7 @@ ingress inputs and its port-register limit.
   and IR drop are estimates. The image SRAM has a typical view only, derated by 10% at every corner.
 * IR drop is static only, at 1.25 times the peak window of the testbench's workload run.
 * Scan capture is not timed in any mode.
-* The timing models hold their ports' wires as lumped capacitance. The ``tck`` port net runs 87 um to its first clock
-  buffer (8.56 fF of wire), and its RC delay, which a Liberty pin cannot hold, moves the TAP ports up to 7.9 ps away
-  from sign-off at SS (see Results). ``make views-port-net`` times the path both ways.
+* The timing models hold their ports' wires as lumped capacitance. The ``tck`` port net runs from the west edge to its first clock
+  buffer (8.31 fF in this layout's extraction; 87 um and 8.56 fF on the third layout, where ``make views-port-net``
+  timed the path both ways), and its RC delay, which a Liberty pin cannot hold, moves the TAP ports up to 7.6 ps away
+  from sign-off at SS (see Results).

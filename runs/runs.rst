@@ -318,3 +318,13 @@ macros.
      - router 0; deck clean
      - SIGNOFF FAIL on rebuilt (third layout's models committed); SIGNOFF PASS at 7904d2a with its own models
      - 2026-12-21-clean-signoff.rst
+   * - release 1.2 runs (``--release``) on the layout of make signoff at 26057af
+     - both
+     - sign-off
+     - bira_ra +13.8, top +98.2
+     - 0
+     - bira_ra +8.4, top +9.5
+     - 0
+     - router 0; deck clean
+     - SIGNOFF PASS at both levels; top VSS 1.93%, bira_ra 0.39%
+     - 2026-12-21-release-1.2.rst

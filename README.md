@@ -43,11 +43,11 @@ the top's whole run made again at 7904d2a:
 The lock check was not applicable in those runs, because that clone had no locked limits beside it. `signoff lock` in
 the same clone, with the locked limits then copied beside it, gives LOCK PASS (0 of 2 locked files missing or changed).
 
-### Release 1.1
+### Release 1.2
 
-Release 1.1 is commit b4cd38f (tag `release-1.1`) and hands over the third layout. Verdicts of
-`signoff run --release` (`runs/2026-12-21-release-1.1.rst`), with the configuration, pending list and committed views of
-35a8f49:
+Release 1.2 (tag `release-1.2`) hands over the layout at this commit, built by `make signoff` from an empty `build/`
+at 26057af. Verdicts of `signoff run --release` (`runs/2026-12-21-release-1.2.rst`), with the configuration, empty
+pending list and committed views of eedc4e0:
 
 * `bira_ra` **SIGNOFF PASS**: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults.
 * `hornby_bira` **SIGNOFF PASS**: 31 passed; not applicable: frozen, antenna, faults.
@@ -55,6 +55,12 @@ Release 1.1 is commit b4cd38f (tag `release-1.1`) and hands over the third layou
 `make views` builds its hand-off views from these databases, and [doc/integration.rst](doc/integration.rst) gives its
 figures. Thin margins: static IR inside the partition (0.39% and 0.38% against 0.4%), the partition's port skew
 (62.2 ps against 62.5 ps) and the timing models of the TAP at SS (listed miss, see the table).
+
+### Release 1.1
+
+Release 1.1 is commit b4cd38f (tag `release-1.1`) and hands over the third layout, which also passes
+`signoff run --release` at both levels (`runs/2026-12-21-release-1.1.rst`): `bira_ra` 28 passed, `hornby_bira` 31
+passed.
 
 ### Third layout
 
