@@ -494,8 +494,9 @@ Inside the partition the worst drop is at clock buffers at the end of a row besi
 the SRAM's halo, so the M1 and M2 rails feed such a cell from one side only, over up to 1.7 um, and nearly half of the
 drop lay there in the second layout (0.56% on VDD_RA and 0.41% on VSS, against 0.4%). After the tree, the flow now
 moves every clock buffer in a row that ends at an SRAM's side to 5 um from it (2 um of halo and up to 2.7 um to the
-row's first M5 strap). The third layout reads 0.39% on VDD_RA and 0.38% on VSS, with its worst point at a bank clock
-buffer beside an SRAM's corner, which that rule does not reach; the margin is 0.01 points.
+row's first M5 strap). The third layout and the layout of release 1.2 both read 0.39% on VDD_RA and 0.38% on VSS,
+with the worst point at a bank clock buffer beside an SRAM's corner, which that rule does not reach; the margin is 0.01
+points.
 
 Partition port budgets
 ----------------------
