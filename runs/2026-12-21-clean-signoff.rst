@@ -127,5 +127,9 @@ Not done
   at 26057af, and the top's sign-off alone was made again at 7904d2a. Building again at 7904d2a takes 4 h 41 min.
 * ``signoff run --release`` on this layout. Release 1.1 is the third layout (``runs/2026-12-21-release-1.1.rst``).
 
+Both were done afterwards: ``make signoff`` passed every step in one piece at eedc4e0
+(``runs/2026-12-22-make-signoff.rst``), and release 1.2 is this layout under ``--release``
+(``runs/2026-12-21-release-1.2.rst``).
+
 Margins that stay thin, as on the third layout: static IR on both partition rails (0.39% and 0.38% against 0.4%) and
 the partition's port skew (62.2 ps against 62.5 ps).

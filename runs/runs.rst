@@ -328,3 +328,13 @@ macros.
      - router 0; deck clean
      - SIGNOFF PASS at both levels; top VSS 1.93%, bira_ra 0.39%
      - 2026-12-21-release-1.2.rst
+   * - make signoff in one piece from an empty build/ at eedc4e0
+     - both
+     - sign-off
+     - bira_ra +13.8, top +98.2
+     - 0
+     - bira_ra +8.4, top +9.5
+     - 0
+     - router 0; deck clean
+     - every step PASS; SIGNOFF PASS at both levels; flat timing and final checks PASS; 4 h 17 min
+     - 2026-12-22-make-signoff.rst

@@ -21,27 +21,26 @@ reason in the specification's section on RTL freeze: the TAP no longer clears th
 (review case D6), and the dispatcher's idle assertion starts at the first reset.
 
 The layout that `make` builds at this commit is **signed off at both levels**, with the empty
-[signoff/pending](signoff/pending): `make signoff SIGNOFF_FLAGS=--record` from an empty `build/` at 26057af
-(`runs/2026-12-21-clean-signoff.rst`) passed every step (both layouts, the partition's whole run, the flat timing and
-the final checks) except the top's whole run, which failed only on [[rebuilt]] because the committed models were then
-the third layout's. 7904d2a commits the models that run built; nothing that the flow reads changed, and the top's
-whole run, made again at 7904d2a on that run's databases, ends in SIGNOFF PASS. A `make signoff` that passes at one
-commit from an empty `build/` in one piece has therefore not been run: it takes 4 h 41 min here.
+[signoff/pending](signoff/pending): `make signoff SIGNOFF_FLAGS=--record` at eedc4e0, from an empty `build/`, passed
+every step in one piece in 4 h 17 min (`runs/2026-12-22-make-signoff.rst`): both layouts, the whole run of each level,
+the flat timing and the final checks. The commits after eedc4e0 change records and documents only. The same layout is
+release 1.2, which also passes `signoff run --release` at both levels.
 
 The third layout, built by the flow at 2ca46fc before 7990079 changed the route step's cell ECO, is release 1.1 and is
 also signed off at both levels, under `--release` too.
 
 ### Layout at this commit
 
-`make signoff SIGNOFF_FLAGS=--record` at 26057af, from an empty `build/` (`runs/2026-12-21-clean-signoff.rst`), with
-the top's whole run made again at 7904d2a:
+`make signoff SIGNOFF_FLAGS=--record` at eedc4e0, from an empty `build/` (`runs/2026-12-22-make-signoff.rst`):
 
-* `bira_ra` **SIGNOFF PASS**: 26 passed; not applicable: lock, frozen, antenna, rebuilt, levels, goals, faults, record.
-* `hornby_bira` **SIGNOFF PASS**: 29 passed; not applicable: lock, frozen, antenna, faults, record.
+* `bira_ra` **SIGNOFF PASS**: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record.
+* `hornby_bira` **SIGNOFF PASS**: 30 passed; not applicable: frozen, antenna, faults, record.
 * `make flat-timing` PASS and `make final-checks` PASS, in the same `make signoff`.
 
-The lock check was not applicable in those runs, because that clone had no locked limits beside it. `signoff lock` in
-the same clone, with the locked limits then copied beside it, gives LOCK PASS (0 of 2 locked files missing or changed).
+Lock passed at both levels, with the locked limits beside that clone. `--record` left `runs/signoff.csv` as committed.
+The partition's final DEF, netlist and SPEF and the top's final DEF and netlist are the same bytes as those of the
+earlier `make signoff` at 26057af (`runs/2026-12-21-clean-signoff.rst`), whose top failed only on [[rebuilt]] before
+7904d2a committed its models.
 
 ### Release 1.2
 
@@ -79,8 +78,8 @@ Verdicts of the whole runs (`signoff run --record`), with the sign-off configura
   before that run had ended; the second ran alone after it, and `--record` replaced the first run's figures in
   `runs/signoff.csv`.
 
-The figures in the table below come from the runs of the layout at this commit (`make signoff` at 26057af and the
-top's whole run at 7904d2a), unless the row names another run.
+The figures in the table below come from the runs of the layout at this commit (`make signoff` at eedc4e0, whose
+figures equal those of the run at 26057af and of release 1.2), unless the row names another run.
 
 ### Release 1.0
 
