@@ -591,6 +591,39 @@ asynchronous set or reset, for which ASAP7 has no scan flop: ISO, RA_RESET, the 
 ``cfg_rst_n`` synchronizers and the two flops that bring ``trst_n`` into clk. ``test_mode`` enables every clock gate, bypasses the
 reset synchronizers and forces ISO and RA_RESET to 0. ``scan_en`` selects shift.
 
+Capture is stuck-at only, with ``test_mode`` at 1 and ``scan_en`` at 0, and at the shift clock's period of 10 ns. At-speed
+capture is not claimed. Each capture pulse clocks one scan domain, clk or cfg_clk, and never both at one tester edge,
+because clk's tree is delayed to meet the partition's insertion and cfg_clk's is not, so the two would race. Paths
+between clk and cfg_clk are therefore not captured, and the pattern generator masks the registers at their ends. The
+tester holds ``rst_n``, ``cfg_rst_n`` and ``trst_n`` at 1 through capture. With the synchronizers bypassed, a
+reset that moved in capture would reach the clear logic of its domain's registers in the same cycle, so the capture
+mode holds the three resets at 1 by case analysis. The TAP is outside scan and is timed in capture as in the other
+modes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``test_mode``
+     - ``scan_en``
+     - clk
+     - Resets
+   * - func, ra_off
+     - 0
+     - 0
+     - 1.25 ns
+     - timed as asynchronous inputs
+   * - shift
+     - 1
+     - 1
+     - 10 ns
+     - timed as asynchronous inputs
+   * - capture
+     - 1
+     - 0
+     - 10 ns, clk and cfg_clk pulsed apart
+     - held at 1
+
 Verification
 ------------
 
