@@ -23,8 +23,9 @@ modes = ["func"]
 period_ns = 1.25
 uncertainty_ns = [0.008, 0.038]
 
+# scan shift, and stuck-at capture at the shift clock
 [[timing.clock]]
 name = "clk"
-modes = ["shift"]
+modes = ["shift", "capture"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.038]

@@ -16,6 +16,10 @@ sdc = ["constraints/bira_ra_func.sdc"]
 name = "shift"
 sdc = ["constraints/bira_ra_shift.sdc"]
 
+[[mode]]
+name = "capture"
+sdc = ["constraints/bira_ra_capture.sdc"]
+
 # port budgets derived from the top's, in the specification's section on partition port budgets
 [[timing.port]]
 name = ["in_valid", "in_data"]

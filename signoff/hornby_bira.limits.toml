@@ -23,62 +23,63 @@ modes = ["func", "ra_off"]
 period_ns = 1.25
 uncertainty_ns = [0.008, 0.038]
 
+# scan shift, and stuck-at capture at the shift clock
 [[timing.clock]]
 name = "clk"
-modes = ["shift"]
+modes = ["shift", "capture"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.038]
 
 [[timing.clock]]
 name = "cfg_clk"
-modes = ["func", "ra_off", "shift"]
+modes = ["func", "ra_off", "shift", "capture"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.038]
 
 [[timing.clock]]
 name = "tck"
-modes = ["func", "ra_off", "shift"]
+modes = ["func", "ra_off", "shift", "capture"]
 period_ns = 40.0
 uncertainty_ns = [0.008, 0.038]
 
 # ingress channels
 [[timing.port]]
 name = ["in_valid", "in_data", "in_ready"]
-modes = ["func", "ra_off", "shift"]
+modes = ["func", "ra_off", "shift", "capture"]
 input_ns = [0.0, 0.812]
 output_ns = [0.0, 0.812]
 
 # fuse controller port
 [[timing.port]]
 name = ["fuse_valid", "fuse_data", "fuse_ready"]
-modes = ["func", "ra_off", "shift"]
+modes = ["func", "ra_off", "shift", "capture"]
 input_ns = [0.0, 0.5]
 output_ns = [0.0, 0.5]
 
 # repair rings
 [[timing.port]]
 name = ["ring_data", "ring_shift", "ring_update"]
-modes = ["func", "ra_off", "shift"]
+modes = ["func", "ra_off", "shift", "capture"]
 output_ns = [0.0, 0.56]
 
 # register port
 [[timing.port]]
 name = ["cfg_req", "cfg_write", "cfg_addr", "cfg_wdata", "cfg_ack", "cfg_rdata"]
-modes = ["func", "ra_off", "shift"]
+modes = ["func", "ra_off", "shift", "capture"]
 input_ns = [0.0, 4.5]
 output_ns = [0.0, 4.5]
 
 # TAP
 [[timing.port]]
 name = ["tms", "tdi", "tdo", "tdo_en"]
-modes = ["func", "ra_off", "shift"]
+modes = ["func", "ra_off", "shift", "capture"]
 input_ns = [0.0, 18.0]
 output_ns = [0.0, 18.0]
 
 # scan chains
 [[timing.port]]
 name = ["scan_in", "scan_out"]
-modes = ["func", "ra_off", "shift"]
+modes = ["func", "ra_off", "shift", "capture"]
 input_pct = [0.0, 40.0]
 output_pct = [0.0, 40.0]
 

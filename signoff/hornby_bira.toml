@@ -20,6 +20,10 @@ sdc = ["constraints/hornby_bira_ra_off.sdc"]
 name = "shift"
 sdc = ["constraints/hornby_bira_shift.sdc"]
 
+[[mode]]
+name = "capture"
+sdc = ["constraints/hornby_bira_capture.sdc"]
+
 # hardened partition, with the views written from its newest database
 [[macro]]
 name = "bira_ra"
