@@ -11,7 +11,7 @@ export FLAT_TOP_NETLIST=${FLAT_TOP_NETLIST:-$top_results/6_final.v}
 export FLAT_RA_SPEF=${FLAT_RA_SPEF:-$ra_results/6_final.spef}
 export FLAT_TOP_SPEF=${FLAT_TOP_SPEF:-$top_results/6_final.spef}
 work=${FLAT_WORK:-build/flat_timing}
-modes=(${FLAT_MODES:-func ra_off shift})
+modes=(${FLAT_MODES:-func ra_off shift capture})
 corners=(${FLAT_CORNERS:-slow fast})
 limit=${FLAT_TIMEOUT:-3600}
 jobs=${FLAT_JOBS:-4}
@@ -75,13 +75,15 @@ wait
 keys="design_setup setup_violations design_hold hold_violations setup_tns
   ingress_setup in_ready_setup boundary_in_setup boundary_out_setup inside_setup
   ingress_hold in_ready_hold boundary_in_hold boundary_out_hold inside_hold"
+counts="registers unclocked"
 errors=0
 negatives=0
+unclocked_runs=0
 table=$work/summary.txt
 notes=$(mktemp)
-printf '%-7s %-5s %9s %11s %8s %9s %17s %17s %17s %17s %17s\n' mode corner setup "setup TNS" hold \
-  violating ingress in_ready "into u_ra" "out of u_ra" "inside u_ra" > "$table"
-printf '%-7s %-5s %9s %11s %8s %9s %17s %17s %17s %17s %17s\n' "" "" "" "" "" "s/h" \
+printf '%-7s %-5s %9s %11s %8s %9s %17s %17s %17s %17s %17s %17s\n' mode corner setup "setup TNS" hold \
+  violating registers ingress in_ready "into u_ra" "out of u_ra" "inside u_ra" > "$table"
+printf '%-7s %-5s %9s %11s %8s %9s %17s %17s %17s %17s %17s %17s\n' "" "" "" "" "" "s/h" "clocked/unclocked" \
   "setup/hold" "setup/hold" "setup/hold" "setup/hold" "setup/hold" >> "$table"
 for mode in "${modes[@]}"; do
   for corner in "${corners[@]}"; do
@@ -98,6 +100,7 @@ for mode in "${modes[@]}"; do
       problem="$(echo "$warnings" | wc -l) warnings after the libraries, first: $(echo "$warnings" | head -1)"
     fi
     declare -A value=()
+    examples=""
     if [ -z "$problem" ]; then
       complete=0
       while read -r key rest; do
@@ -106,16 +109,29 @@ for mode in "${modes[@]}"; do
         elif [[ " $keys " == *[[:space:]]$key[[:space:]]* ]] \
             && [[ $rest =~ ^(-?[0-9]+(\.[0-9]+)?|none|blocked)$ ]] && [ -z "${value[$key]:-}" ]; then
           value[$key]=$rest
+        elif [[ " $counts test_mode_held test_mode_free " == *[[:space:]]$key[[:space:]]* ]] \
+            && [[ $rest =~ ^[0-9]+$ ]] && [ -z "${value[$key]:-}" ]; then
+          value[$key]=$rest
+        elif [ "$key" = unclocked_pin ] && [[ $rest =~ ^[^[:space:]]+$ ]]; then
+          examples="$examples $rest"
         else
           problem="unparsed result line '$key $rest'"
           break
         fi
       done < "$work/$name.result"
-      for key in $keys; do
+      for key in $keys $counts; do
         if [ -z "$problem" ] && [ -z "${value[$key]:-}" ]; then
           problem="no result for $key"
         fi
       done
+      if [ -z "$problem" ] \
+          && { [ "${value[registers]}" -eq 0 ] || [ "${value[unclocked]}" -gt "${value[registers]}" ]; }; then
+        problem="${value[unclocked]} unclocked of ${value[registers]} register clock pins"
+      fi
+      if [ -z "$problem" ] && [ -n "${value[test_mode_held]:-}${value[test_mode_free]:-}" ] \
+          && { [ -z "${value[test_mode_held]:-}" ] || [ -z "${value[test_mode_free]:-}" ]; }; then
+        problem="test_mode loads incomplete"
+      fi
       if [ -z "$problem" ] && [ "$complete" -ne 1 ]; then
         problem="results incomplete"
       fi
@@ -143,9 +159,21 @@ for mode in "${modes[@]}"; do
       negatives=$((negatives + 1))
       echo "FAIL $mode $corner:$negative" >> "$notes"
     fi
-    printf '%-7s %-5s %9s %11s %8s %9s %17s %17s %17s %17s %17s\n' "$mode" "$corner" \
+
+    # Check the register clocks
+    if [ "${value[unclocked]}" -gt 0 ]; then
+      unclocked_runs=$((unclocked_runs + 1))
+      echo "FAIL $mode $corner: ${value[unclocked]} of ${value[registers]} registers unclocked, first:$examples" \
+        >> "$notes"
+    fi
+    if [ -n "${value[test_mode_held]:-}" ]; then
+      echo "$mode $corner: test_mode held at ${value[test_mode_held]} loads," \
+        "${value[test_mode_free]} clock gate SE pins left free" >> "$notes"
+    fi
+    printf '%-7s %-5s %9s %11s %8s %9s %17s %17s %17s %17s %17s %17s\n' "$mode" "$corner" \
       "${value[design_setup]}" "${value[setup_tns]}" "${value[design_hold]}" \
       "${value[setup_violations]}/${value[hold_violations]}" \
+      "$((value[registers] - value[unclocked]))/${value[unclocked]}" \
       "${value[ingress_setup]}/${value[ingress_hold]}" "${value[in_ready_setup]}/${value[in_ready_hold]}" \
       "${value[boundary_in_setup]}/${value[boundary_in_hold]}" \
       "${value[boundary_out_setup]}/${value[boundary_out_hold]}" \
@@ -158,6 +186,7 @@ done
 {
   echo
   echo "Slacks in ps. blocked: no path, because the ra_off clamps hold every partition output."
+  echo "Registers: clock pins of registers and SRAMs that both edges of a clock reach, and the rest."
   echo "Inputs: $FLAT_RA_NETLIST, $FLAT_RA_SPEF, $FLAT_TOP_NETLIST, $FLAT_TOP_SPEF"
   cat "$notes"
 } >> "$table"
@@ -167,9 +196,16 @@ if [ "$errors" -gt 0 ]; then
   echo "flat_timing: ERROR $errors problems kept the check from running; see $table"
   exit 2
 fi
+failed=0
+if [ "$unclocked_runs" -gt 0 ]; then
+  echo "flat_timing: FAIL unclocked registers in $unclocked_runs of ${#modes[@]}x${#corners[@]} runs; see $table"
+  failed=1
+fi
 if [ "$negatives" -gt 0 ]; then
   echo "flat_timing: FAIL negative slack in $negatives of ${#modes[@]}x${#corners[@]} runs; see $table"
-  exit 1
+  failed=1
 fi
-echo "flat_timing: PASS no negative slack in any mode or corner; see $table"
-exit 0
+if [ "$failed" -eq 0 ]; then
+  echo "flat_timing: PASS no negative slack and no unclocked register in any mode or corner; see $table"
+fi
+exit "$failed"

@@ -156,6 +156,143 @@ set_timing_derate -cell_delay -early 0.90 [get_lib_cells {*/fakeram7_64x256 */fa
 set_timing_derate -cell_delay -late 1.10 [get_lib_cells {*/fakeram7_64x256 */fakeram7_256x34}]
 step "constraints read"
 
+# Hold test_mode short of the clock gates
+# OpenSTA passes no rising edge through an ICG whose SE or ENA is held at 1, so test_mode held at the port leaves every
+# gated register unclocked in the test modes. The gate passes the clock either way, so the constant is moved from the
+# port to every leaf load of the net, through its buffers, except the ICGs' SE pins.
+set test_mode_held {}
+set test_mode_free {}
+if { $mode in {shift capture} } {
+  set test_mode [get_ports test_mode]
+  if { [sta::pin_case_logic_value [sta::get_port_pin $test_mode]] ne "1" } {
+    error "$constraints does not hold test_mode at 1"
+  }
+
+  # Walk the net flat from the port
+  set buffers 0
+  set pending [get_fanout -from $test_mode -flat -pin_levels 1 -trace_arcs all]
+  while { [llength $pending] > 0 } {
+    set pending [lassign $pending pin]
+    if { [get_property $pin is_port] || [get_property $pin direction] ne "input" } {
+      continue
+    }
+    set cell [get_cells -of_objects $pin]
+    if { [get_property $cell is_buffer] } {
+      incr buffers
+      set output [get_pins -of_objects $cell -filter "direction == output"]
+      lappend pending {*}[get_fanout -from $output -flat -pin_levels 1 -trace_arcs all]
+    } elseif { [get_property $cell is_clock_gate] && [get_property $pin lib_pin_name] eq "SE" } {
+      lappend test_mode_free $pin
+    } else {
+      lappend test_mode_held $pin
+    }
+  }
+  if { [llength $test_mode_held] == 0 || [llength $test_mode_free] == 0 } {
+    error "test_mode reaches [llength $test_mode_held] loads and [llength $test_mode_free] clock gate SE pins"
+  }
+
+  # Move the constant
+  unset_case_analysis $test_mode
+  set_case_analysis 1 $test_mode_held
+  step "test_mode held at [llength $test_mode_held] loads behind $buffers buffers,\
+    [llength $test_mode_free] clock gate SE pins left free"
+
+  # Check the constants that stay
+  set scan_value [dict get {shift 1 capture 0} $mode]
+  set scan_pin [sta::get_port_pin [get_ports scan_en]]
+  if { [sta::pin_case_logic_value $scan_pin] ne $scan_value || [sta::pin_sim_logic_value $scan_pin] ne $scan_value } {
+    error "scan_en is not held at $scan_value"
+  }
+  foreach pin $test_mode_held {
+    if { [sta::pin_sim_logic_value $pin] ne "1" } {
+      error "test_mode load [get_full_name $pin] is not held at 1"
+    }
+  }
+  foreach pin $test_mode_free {
+    if { [sta::pin_sim_logic_value $pin] ne "X" } {
+      error "clock gate pin [get_full_name $pin] is still held at [sta::pin_sim_logic_value $pin]"
+    }
+  }
+  step "scan_en held at $scan_value"
+
+  # List the pins in the report
+  set out [open $report a]
+  puts $out "\nCase analysis of test_mode\n"
+  puts $out "Held at 1 at [llength $test_mode_held] loads:"
+  foreach pin $test_mode_held {
+    puts $out " [get_full_name $pin]"
+  }
+  puts $out "Left free at [llength $test_mode_free] clock gate SE pins:"
+  foreach pin $test_mode_free {
+    puts $out " [get_full_name $pin]"
+  }
+  close $out
+}
+
+# Find the registers that no clock reaches
+# Behind a gate held open by a constant, a register sees the clock's fall alone, and that still names the clock at its
+# pin. A register clock pin therefore counts as clocked only when both edges of a clock arrive, early and late.
+step "checking register clocks"
+set register_clocks [all_registers -clock_pins]
+if { [llength $register_clocks] == 0 } {
+  error "no register clock pin found"
+}
+set clock_names [dict create]
+foreach pin $register_clocks {
+  dict set clock_names [get_full_name $pin] 1
+}
+set macros [get_cells -hierarchical -quiet -filter "ref_name =~ fakeram*"]
+if { [llength $macros] == 0 } {
+  error "no SRAM found"
+}
+foreach macro $macros {
+  set macro_clocks [get_pins -quiet -of_objects $macro -filter "is_register_clock == 1"]
+  if { [llength $macro_clocks] != 1 || ![dict exists $clock_names [get_full_name $macro_clocks]] } {
+    error "SRAM [get_full_name $macro] has no register clock pin among the registers"
+  }
+}
+set unclocked {}
+foreach pin $register_clocks {
+  set clocked [expr { [llength [get_property $pin clocks]] > 0 }]
+  foreach property {arrival_min_rise arrival_max_rise arrival_min_fall arrival_max_fall} {
+    set arrival [get_property $pin $property]
+    if { ![string is double -strict $arrival] } {
+      error "unparsed $property '$arrival' at [get_full_name $pin]"
+    }
+    if { abs($arrival) > 1e20 } {
+      set clocked 0
+    }
+  }
+  if { !$clocked } {
+    lappend unclocked [get_full_name $pin]
+  }
+}
+set unclocked [lsort -dictionary $unclocked]
+set clock_count "[llength $register_clocks] register clock pins, [llength $macros] of them on SRAMs,\
+  [llength $unclocked] unclocked"
+step $clock_count
+
+# Count the unclocked registers by block
+set blocks [dict create]
+foreach name $unclocked {
+  regexp {^(u_ra/)?[^/]+} $name block
+  dict incr blocks $block
+}
+set out [open $report a]
+puts $out "\nRegister clocks\n"
+puts $out $clock_count
+dict for {block count} $blocks {
+  puts $out [format "%6d in %s" $count $block]
+  step "$count unclocked in $block"
+}
+if { [llength $unclocked] > 0 } {
+  puts $out "First of them:"
+}
+foreach name [lrange $unclocked 0 19] {
+  puts $out " $name"
+}
+close $out
+
 # Collect the pins and registers that bound each path group
 proc pins { pattern } {
   set found [get_pins -quiet $pattern]
@@ -216,6 +353,17 @@ proc worst { name side blocked args } {
 
 set blocked [expr { $mode eq "ra_off" }]
 set results_out [open $results w]
+
+# Record the register clocks and the test_mode loads
+puts $results_out "registers [llength $register_clocks]"
+puts $results_out "unclocked [llength $unclocked]"
+foreach name [lrange $unclocked 0 2] {
+  puts $results_out "unclocked_pin $name"
+}
+if { [llength $test_mode_free] > 0 } {
+  puts $results_out "test_mode_held [llength $test_mode_held]"
+  puts $results_out "test_mode_free [llength $test_mode_free]"
+}
 
 # Whole design
 step "timing the whole design"
