@@ -578,6 +578,53 @@ def check_ingress_north(block):
     return True, f"{len(pins)} in_ pins on the north edge"
 
 
+TAP_INPUT_REACH = 5.0
+TAP_CELL_REACH = 40.0
+
+
+def pin_centre(bterm):
+    boxes = pin_boxes(bterm)
+    if not boxes:
+        raise CheckError(f"{bterm.getName()} has no placed pin")
+    return ((boxes[0].xMin() + boxes[0].xMax()) / 2, (boxes[0].yMin() + boxes[0].yMax()) / 2)
+
+
+def reach(block, point, inst):
+    box = inst.getBBox()
+    x = min(max(point[0], box.xMin()), box.xMax())
+    y = min(max(point[1], box.yMin()), box.yMax())
+    return microns(abs(x - point[0]) + abs(y - point[1]), block)
+
+
+def check_tap_inputs(block):
+    reaches = []
+    for name in ("tck", "tms", "tdi", "trst_n"):
+        bterm = block.findBTerm(name)
+        if bterm is None or bterm.getNet() is None:
+            raise CheckError(f"no port {name}")
+        loads = [iterm for iterm in bterm.getNet().getITerms() if iterm.isInputSignal()]
+        if len(loads) != 1 or not loads[0].getInst().getMaster().getName().startswith("BUF"):
+            return False, f"{name} drives {len(loads)} pins, not a single buffer"
+        reaches.append((reach(block, pin_centre(bterm), loads[0].getInst()), name, loads[0].getInst().getName()))
+    worst = max(reaches)
+    text = ", ".join(f"{name} {distance:.1f} um" for distance, name, _ in reaches)
+    if worst[0] > TAP_INPUT_REACH:
+        return False, f"{worst[1]} first cell {plain(worst[2])} {worst[0]:.1f} um from its pin ({text})"
+    return True, f"first cells {text} from their pins"
+
+
+def check_tap_cells(block):
+    points = [pin_centre(block.findBTerm(name)) for name in ("tck", "trst_n", "tms", "tdi", "tdo", "tdo_en")]
+    centre = (sum(x for x, _ in points) / len(points), sum(y for _, y in points) / len(points))
+    cells = [inst for inst in block.getInsts() if inst.getName().startswith("u_tap/")]
+    if len(cells) < 100:
+        raise CheckError(f"{len(cells)} TAP cells found")
+    worst = max((reach(block, centre, inst), inst.getName()) for inst in cells)
+    if worst[0] > TAP_CELL_REACH:
+        return False, f"{plain(worst[1])} {worst[0]:.1f} um from the TAP's pins, of {len(cells)} cells"
+    return True, f"{len(cells)} cells within {worst[0]:.1f} um of the TAP's pins"
+
+
 def check_ingress_order(block):
     spans = {}
     for bterm in ingress_bterms(block):
@@ -1092,6 +1139,14 @@ def main():
         report.run("ingress_aligned", "each in_ pin right over its u_ra pin", check_ingress_aligned, block)
         report.run("other_pins", "ring_ on the south edge west of u_ra, the rest on the west edge",
                    check_other_pins, block, level)
+        if arguments.stage == "route":
+            report.run("tap_inputs", f"first cell of tck, tms, tdi and trst_n within {TAP_INPUT_REACH:g} um of its pin",
+                       check_tap_inputs, block)
+            report.run("tap_cells", f"every TAP cell within {TAP_CELL_REACH:g} um of the TAP's pins",
+                       check_tap_cells, block)
+        else:
+            report.not_applicable("tap_inputs")
+            report.not_applicable("tap_cells")
     else:
         report.run("other_pins", "every other pin on the west edge", check_other_pins, block, level)
     report.run("signal_pin_layers", f"{MAX_SIGNAL_LAYER} or lower", check_signal_pin_layers, block)

@@ -12,9 +12,14 @@ KINDS = [
     ("sram", 0x7F7F7F),
     ("tap", 0xC8D6E5),
     ("cell", 0x3A6EA5),
+    ("TAP", 0x2CA02C),
     ("port buffer", 0xE08A1E),
     ("clamp", 0xD62728),
+    ("tck root", 0x9467BD),
+    ("TAP pin", 0x000000),
 ]
+
+TAP_PINS = ("tck", "trst_n", "tms", "tdi", "tdo", "tdo_en")
 
 
 def kind_of(name, master):
@@ -26,6 +31,10 @@ def kind_of(name, master):
         return "tap"
     if "u_clamp" in name:
         return "clamp"
+    if name == "tck_root":
+        return "tck root"
+    if name.startswith("u_tap/"):
+        return "TAP"
     if re.match(r"(input|output)\d+$", name) and master.startswith("BUF"):
         return "port buffer"
     return "cell"
@@ -55,13 +64,17 @@ def placed_components(def_file):
     components = []
     for name, master, x, y, orient in re.findall(r"- (\S+) (\S+)[^;]*?\+ (?:PLACED|FIXED|FIRM) \( (\S+) (\S+) \) (\S+)", section):
         components.append((name, master, float(x) / units, float(y) / units, orient))
-    return die, components
+    pins = {}
+    pin_section = text[text.index("\nPINS"):text.index("END PINS")]
+    for name, x, y in re.findall(r"- (\S+) \+ NET[^;]*?\+ (?:PLACED|FIXED) \( (\S+) (\S+) \)", pin_section):
+        pins[name] = (float(x) / units, float(y) / units)
+    return die, components, pins
 
 
-def main(def_file, lef_files, image):
+def main(def_file, lef_files, image, window=None):
     # Read the placement and the cell sizes
     sizes = macro_sizes(lef_files)
-    die, components = placed_components(def_file)
+    die, components, pins = placed_components(def_file)
     print(f"image: {len(components)} placed instances in {def_file}")
 
     # Draw each instance's box on the layer of its kind
@@ -73,12 +86,19 @@ def main(def_file, lef_files, image):
     canvas.shapes(outline).insert(db.DBox(*die))
     counts = dict.fromkeys(layers, 0)
     for name, master, x, y, orient in components:
+        if master.startswith(("FILLER", "DECAP")):
+            continue
         width, height = sizes[master]
         if orient in ("E", "W", "FE", "FW"):
             width, height = height, width
         kind = kind_of(name, master)
         canvas.shapes(layers[kind]).insert(db.DBox(x, y, x + width, y + height))
         counts[kind] += 1
+    for name in TAP_PINS:
+        if name in pins:
+            x, y = pins[name]
+            canvas.shapes(layers["TAP pin"]).insert(db.DBox(x, y - 0.1, x + 1.0, y + 0.1))
+            counts["TAP pin"] += 1
     print("image: " + ", ".join(f"{count} {kind}" for kind, count in counts.items()))
 
     # Render and save
@@ -102,10 +122,23 @@ def main(def_file, lef_files, image):
     frame.dither_pattern = 1
     view.insert_layer(view.end_layers(), frame)
     view.max_hier()
-    view.zoom_fit()
-    view.save_image(image, 1500, 1000)
+    if window:
+        view.zoom_box(db.DBox(*window))
+        left, bottom, right, top = window
+        height = 1000
+        width = max(200, round(height * (right - left) / (top - bottom)))
+    else:
+        view.zoom_fit()
+        width, height = 1500, 1000
+    view.save_image(image, width, height)
     print(f"image: wrote {image}")
 
 
 if __name__ == "__main__":
-    main(sys.argv[1], sys.argv[2:-1], sys.argv[-1])
+    # An optional --window LEFT BOTTOM RIGHT TOP in um crops the picture
+    arguments = sys.argv[1:]
+    window = None
+    if arguments and arguments[0] == "--window":
+        window = [float(value) for value in arguments[1:5]]
+        arguments = arguments[5:]
+    main(arguments[0], arguments[1:-1], arguments[-1], window)

@@ -27,15 +27,12 @@ sta::worst_slack_cmd max
 set pin_arrival [dict get [::clock_arrival::at_vertex [lindex [[get_pins u_ra/clk] vertices] 0] rise] clk fast]
 set target [expr { $pin_arrival + $inside }]
 set block [ord::get_db_block]
-set root [[$block findNet clk] getITerms]
-set tree_input ""
-foreach iterm $root {
-  if { [string match clkbuf_0_* [[$iterm getInst] getName]] } { set tree_input $iterm }
-}
-if { $tree_input eq "" } {
+# Find the tree's root by name, since wire repair may have put a buffer
+# between it and the pin
+set root_buffer [$block findInst clkbuf_0_clk]
+if { $root_buffer eq "NULL" } {
   error "post_cts: no root buffer of the clk tree"
 }
-set root_buffer [$tree_input getInst]
 lassign [$root_buffer getLocation] root_x root_y
 set count 0
 while { [top_mean_arrival] < $target - 10e-12 } {

@@ -58,9 +58,12 @@ top-final: top-route
 	$(TOP_ORFS) finish TOP_RA_VIEWS=$(TOP_RA_VIEWS)
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) top-image
 
-# Picture of the routed layout, from the final report
+# Picture of the routed layout, from the final report, and a crop of the
+# west column around the TAP
 top-image:
 	cp $(TOP_REPORTS)/final_all.webp.png $(TOP_WORK)/routed.png
+	$(PYTHON_EXE) $(TOP_ROOT)/flow/hornby_bira/place_image.py --window 0 30 45 183.33 $(TOP_RESULTS)/6_final.def \
+	  $(TOP_LEFS) $(TOP_WORK)/tap.png
 
 # Bump feed points of the sign-off configuration, written by top-report
 top-sources:

@@ -99,6 +99,21 @@ def main():
     else:
         print("damage: no stitched flop, scan chains left alone")
 
+    # Move the TAP's first cell on tms and one TAP register 60 um south
+    tms = block.findBTerm("tms")
+    tap_cells = sorted((inst for inst in block.getInsts() if inst.getName().startswith("u_tap/")),
+                       key=lambda inst: inst.getName())
+    if tms is not None and tms.getNet() is not None and tap_cells:
+        for inst in (tms.getNet().getITerms()[0].getInst(), tap_cells[0]):
+            status = inst.getPlacementStatus()
+            inst.setPlacementStatus("PLACED")
+            x, y = inst.getLocation()
+            inst.setLocation(x, max(die.yMin(), y - 60 * scale))
+            inst.setPlacementStatus(status)
+            print(f"damage: moved {plain(inst.getName())} 60 um south")
+    else:
+        print("damage: no TAP, TAP cells left alone")
+
     # Gate the last gated scan output with scan_en instead of test_mode
     test_mode = block.findBTerm("test_mode")
     scan_en = block.findBTerm("scan_en")

@@ -51,6 +51,9 @@ else
   fi
   # Utilization is held at one stage per level, so it is caught only where the good run held it
   caught=(macro_keepout macro_orientation ingress_north signal_wire_layers scan_chains)
+  if grep -q '^PASS tap_inputs:' "$work/${level}_good.log"; then
+    caught+=(tap_inputs tap_cells)
+  fi
   if grep -q '^INFO utilization:' "$work/${level}_good.log"; then
     echo "run: utilization not held at this stage, so its damage is not looked for"
   else
