@@ -26,7 +26,9 @@ set core_left [ord::dbu_to_microns [[$block getCoreArea] xMin]]
 lassign [port_center tck] pin_x pin_y
 set port_net [[$block findBTerm tck] getNet]
 set root [odb::dbInst_create $block [[ord::get_db] findMaster BUFx24_ASAP7_75t_L] tck_root]
-set root_net [odb::dbNet_create $block tck_root]
+# Give the net a name of its own, since a net that shares its buffer's name
+# loses a pin when the netlist and SPEF are read back
+set root_net [odb::dbNet_create $block tck_tree]
 $root_net setSigType CLOCK
 foreach iterm [$port_net getITerms] {
   $iterm connect $root_net
