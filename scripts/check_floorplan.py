@@ -581,6 +581,10 @@ def check_ingress_north(block):
 TAP_INPUT_REACH = 5.0
 TAP_CELL_REACH = 40.0
 
+# Buffers that the flow's repair and tree steps add, which go along the TAP's
+# nets and not beside its logic
+REPEATER_NAME = re.compile(r"^(wire|hold|rebuffer|split|max_cap|max_length|clkbuf|clkload|eco_hold)\w*$")
+
 
 def pin_centre(bterm):
     boxes = pin_boxes(bterm)
@@ -616,13 +620,14 @@ def check_tap_inputs(block):
 def check_tap_cells(block):
     points = [pin_centre(block.findBTerm(name)) for name in ("tck", "trst_n", "tms", "tdi", "tdo", "tdo_en")]
     centre = (sum(x for x, _ in points) / len(points), sum(y for _, y in points) / len(points))
-    cells = [inst for inst in block.getInsts() if inst.getName().startswith("u_tap/")]
+    cells = [inst for inst in block.getInsts() if inst.getName().startswith("u_tap/")
+             and not REPEATER_NAME.match(inst.getName().rsplit("/", 1)[-1])]
     if len(cells) < 100:
         raise CheckError(f"{len(cells)} TAP cells found")
     worst = max((reach(block, centre, inst), inst.getName()) for inst in cells)
     if worst[0] > TAP_CELL_REACH:
         return False, f"{plain(worst[1])} {worst[0]:.1f} um from the TAP's pins, of {len(cells)} cells"
-    return True, f"{len(cells)} cells within {worst[0]:.1f} um of the TAP's pins"
+    return True, f"{len(cells)} cells within {worst[0]:.1f} um of the TAP's pins, repeaters aside"
 
 
 def check_ingress_order(block):

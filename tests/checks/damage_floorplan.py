@@ -101,7 +101,7 @@ def main():
 
     # Move the TAP's first cell on tms and one TAP register 60 um south
     tms = block.findBTerm("tms")
-    tap_cells = sorted((inst for inst in block.getInsts() if inst.getName().startswith("u_tap/")),
+    tap_cells = sorted((inst for inst in block.getInsts() if inst.getName().startswith("u_tap/state")),
                        key=lambda inst: inst.getName())
     if tms is not None and tms.getNet() is not None and tap_cells:
         for inst in (tms.getNet().getITerms()[0].getInst(), tap_cells[0]):
