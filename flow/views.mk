@@ -7,7 +7,7 @@ VIEWS_RA_RESULTS ?= build/bira_ra/results/asap7/bira_ra/base
 VIEWS_TOP_RESULTS ?= build/hornby_bira/results/asap7/hornby_bira/base
 VIEWS_RA_DB = $(VIEWS_RA_RESULTS)/6_final.odb
 VIEWS_TOP_DB = $(VIEWS_TOP_RESULTS)/6_final.odb
-VIEWS_MODES = func ra_off shift
+VIEWS_MODES = func ra_off shift capture
 VIEWS_CORNERS = slow fast
 VIEWS_SIGNOFF ?= build/signoff
 

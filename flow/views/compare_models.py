@@ -8,7 +8,7 @@ import subprocess
 import sys
 from pathlib import Path
 
-MODES = ["func", "ra_off", "shift"]
+MODES = ["func", "ra_off", "shift", "capture"]
 CORNERS = {"slow": "SS", "fast": "FF"}
 CHECK_SCRIPT = Path(__file__).with_name("check_model.tcl")
 
