@@ -2,7 +2,7 @@ Hornby-BIRA design review
 =========================
 
 The plan was reviewed against the requirements before any design work. Each finding below was worked through as a
-concrete case, and the plan was fixed before the RTL was written. A second review later added cases D1 to D5, and the first sign-off run found D6. The last
+concrete case, and the plan was fixed before the RTL was written. A second review later added cases D1 to D5, the first sign-off run found D6, and release 1.3 added T1 to T5. The last
 column names the testbench run (``+test=NAME`` of ``tb/hornby_bira_tb.sv``) or the script that covers each row.
 
 .. list-table::
@@ -152,3 +152,42 @@ column names the testbench run (``+test=NAME`` of ``tb/hornby_bira_tb.sv``) or t
        whole ``signoff run`` at the top, which listed the nine crossings from ``trst_n`` to them. Changed after the RTL
        freeze, with a new top layout.
      - crossings check of the top's whole ``signoff run``; no bench run drops ``trst_n`` in that window
+   * - T1
+     - The SoC times the block's TAP from its models, but ``tck`` runs 87 um from its pin to the tree's root and ``tdi``
+       loads 8.1 fF of wire. A Liberty pin holds only the lumped capacitance, so ``tdo`` and ``tms`` read up to 7.6 ps
+       away from sign-off at SS, and the SoC's TAP timing is off by as much.
+     - medium
+     - The TAP's cells are moved beside their pins after global placement, the ``tck`` tree starts at a root buffer
+       fixed beside its pin, and each TAP input's first cell sits beside its pin.
+     - ``runs/2026-12-22-tap-and-capture.rst``; ``make views-check``; ``tap_inputs`` and ``tap_cells`` of
+       ``make final-checks``
+   * - T2
+     - A capture pulse on clk and cfg_clk at one tester edge. clk's tree is delayed to meet the partition's insertion
+       and cfg_clk's is not, so a path from cfg_clk into clk takes the new value, and the captured pattern depends on
+       the skew.
+     - medium
+     - clk and cfg_clk are pulsed in separate capture cycles, which the specification's test section states. The
+       capture SDC bounds the paths between them without a hold check.
+     - capture mode of both levels' ``signoff run``
+   * - T3
+     - In capture ``test_mode`` bypasses the reset synchronizers, so a reset that moves reaches the clear logic of its
+       domain's registers in the same cycle, and the first stages' clears with a removal miss of 48 ps at SS.
+     - medium
+     - The tester holds ``rst_n``, ``cfg_rst_n`` and ``trst_n`` at 1 through capture, and the capture SDC holds them by
+       case analysis, so no reset crosses in capture.
+     - crossings and slack of the top's ``signoff run`` in capture; ``runs/2026-12-22-tap-and-capture.rst`` gives the
+       rejected ways
+   * - T4
+     - Flat timing holds ``test_mode`` at 1 on the port in the test modes. OpenSTA passes no rising edge through a clock
+       gate whose SE pin is held at 1, so 7,378 of 11,018 registers were untimed in the shift row.
+     - medium
+     - ``scripts/flat_timing.tcl`` holds ``test_mode`` at every load but the gates' SE pins, and fails on any register
+       that both edges of a clock do not reach.
+     - ``make flat-timing``; its run on the old handling in ``runs/2026-12-22-tap-and-capture.rst``
+   * - T5
+     - The top's whole ``signoff run`` compares the committed views with the ones that it builds from the layout it
+       reads, so a release run on a new layout before the views are committed fails [[rebuilt]].
+     - low
+     - The new layout is built, ``make views`` and ``make views-update`` run and their output is committed, and only then
+       ``make signoff`` runs from an empty ``build/`` at that commit.
+     - the release record of the layout

@@ -83,6 +83,10 @@ within the span of the always-on column, and every other signal pin on the west 
 
 Signals are routed on M2 to M7, and no signal wire lies above M7. M8 and M9 carry only the power grid.
 
+The TAP's logic sits beside its pins in the north-west corner of the always-on column. The ``tck`` tree starts at a
+root buffer beside the ``tck`` pin, and the first cell of ``tms``, ``tdi`` and ``trst_n`` is a buffer beside its pin, so
+each TAP input loads its pin with one buffer and a short wire.
+
 Supplies and bumps
 ------------------
 
@@ -316,12 +320,19 @@ Timing models
      - ``constraints/hornby_bira_shift.sdc``
      - ``hornby_bira_shift_slow.lib``
      - ``hornby_bira_shift_fast.lib``
+   * - capture
+     - stuck-at scan capture, ``test_mode`` at 1 and ``scan_en`` at 0, clk at 10 ns, one capture pulse on clk or
+       cfg_clk at a time, ``rst_n``, ``cfg_rst_n`` and ``trst_n`` held at 1
+     - ``constraints/hornby_bira_capture.sdc``
+     - ``hornby_bira_capture_slow.lib``
+     - ``hornby_bira_capture_fast.lib``
 
 Each model carries the block's on-chip variation (5%, and 10% on the image SRAM) in its delays, so you apply no derate
 to the block's cell. Each late model has an early twin, ``hornby_bira_MODE_CORNER_early.lib``, with the same checks and
 each output's early clock to output: read the late model with ``read_liberty -max`` and the early one with ``-min``.
-The models assume the input slews of the sign-off drivers (BUFx4_ASAP7_75t_R on each input). No mode times scan capture
-(``test_mode`` at 1 with ``scan_en`` at 0).
+The models assume the input slews of the sign-off drivers (BUFx4_ASAP7_75t_R on each input). Time scan capture at the
+block's pins with the capture models, at SS and FF like the other modes, because the SoC's capture cycle runs through
+the block's ingress, fuse, ring and register ports.
 
 Powering the analysis domain down and up
 ----------------------------------------
@@ -497,6 +508,12 @@ synchronizers and forces ISO and RA_RESET to 0, so VDD_RA must be on throughout 
 while scan is active. ISO, RA_RESET, the first stage of the ``rst_n`` and ``cfg_rst_n`` synchronizers and the two flops
 that bring ``trst_n`` into clk are not on any chain either.
 
+Capture is stuck-at only, at the shift clock's period of 10 ns, with ``scan_en`` at 0. Pulse clk and cfg_clk in
+separate capture cycles, never at one tester edge: clk's tree is delayed to meet the partition's insertion and
+cfg_clk's is not, so the two would race, and the paths between them are not captured. Hold ``rst_n``, ``cfg_rst_n``
+and ``trst_n`` at 1 through capture, because ``test_mode`` bypasses the reset synchronizers. At-speed capture is not
+supported.
+
 Results
 -------
 
@@ -660,7 +677,8 @@ project's own checks do not cover:
   LEF pins. Their power is the specification's figure (2.0 mW per active 64x256 or 256x64, 1.2 mW per 256x34), so power
   and IR drop are estimates. The image SRAM has a typical view only, derated by 10% at every corner.
 * IR drop is static only, at 1.25 times the peak window of the testbench's workload run.
-* Scan capture is not timed in any mode.
+* Capture is timed at 10 ns with the resets held at 1. At-speed capture, reset faults in capture and capture pulses on
+  clk and cfg_clk at one edge are not timed.
 * The timing models hold their ports' wires as lumped capacitance. The ``tck`` port net runs from the west edge to its first clock
   buffer (8.31 fF in this layout's extraction; 87 um and 8.56 fF on the third layout, where ``make views-port-net``
   timed the path both ways), and its RC delay, which a Liberty pin cannot hold, moves the TAP ports up to 7.6 ps away

@@ -20,16 +20,30 @@ The RTL was frozen at commit 70d0ff9, with three allocation engines. Two changes
 reason in the specification's section on RTL freeze: the TAP no longer clears the image access from `trst_n`
 (review case D6), and the dispatcher's idle assertion starts at the first reset.
 
-The layout that `make` builds at this commit is **signed off at both levels**, with the empty
-[signoff/pending](signoff/pending): `make signoff SIGNOFF_FLAGS=--record` at eedc4e0, from an empty `build/`, passed
-every step in one piece in 4 h 17 min (`runs/2026-12-22-make-signoff.rst`): both layouts, the whole run of each level,
-the flat timing and the final checks. The commits after eedc4e0 change records and documents only. The same layout is
-release 1.2, which also passes `signoff run --release` at both levels.
+Commits from b3a175d on build a new top layout, with the TAP beside its pins and a capture mode at both levels
+(`runs/2026-12-22-tap-and-capture.rst`). The partition's layout is that of release 1.2. The new layout is **not yet
+signed off**: its views are committed at fd8af74, and the sections below give what has run on it. Release 1.2 is the
+signed-off hand-over until then: the layout that `make signoff SIGNOFF_FLAGS=--record` built at eedc4e0, from an empty
+`build/`, passing every step in one piece in 4 h 17 min (`runs/2026-12-22-make-signoff.rst`), and `signoff run
+--release` at both levels.
 
 The third layout, built by the flow at 2ca46fc before 7990079 changed the route step's cell ECO, is release 1.1 and is
 also signed off at both levels, under `--release` too.
 
-### Layout at this commit
+### New layout, working build
+
+Runs on a working build of the layout of 898e00f, whose LEF and models fd8af74 commits
+(`runs/2026-12-22-tap-and-capture.rst`):
+
+* `bira_ra` whole run: 27 passed; failed only record, because the capture mode adds 21,669 timed endpoints and two
+  exceptions that `runs/signoff.csv` does not yet hold. Capture: setup +5.67 ns at SS, hold +8.4 ps at FF.
+* `hornby_bira` whole run, beside the partition's: 29 passed; failed levels, because it read the partition's run before
+  that had ended, and record. Setup +101.05 ps at SS, hold +10.34 ps at FF; shift and capture setup +1.774 ns at SS
+  (`tdo`). Its power and IR figures are not valid, for the same reason as levels.
+* `make flat-timing` PASS: setup +27.9 ps at SS, hold +8.4 ps at FF; shift and capture setup +1774.2 ps at SS, hold
+  +8.4 ps at FF; 11,018 of 11,018 registers clocked in every mode.
+
+### Layout of release 1.2
 
 `make signoff SIGNOFF_FLAGS=--record` at eedc4e0, from an empty `build/` (`runs/2026-12-22-make-signoff.rst`):
 
@@ -166,9 +180,9 @@ Other targets:
 |---|---|
 | `make unit-test` | unit benches |
 | `make vectors` | regenerates `tests/cases/` from the reference model |
-| `make ra-final`, `make top-final` | each level from RTL to GDS; the top takes the partition's views from its newest database |
+| `make ra-final`, `make top-final` | each level from RTL to GDS; the top takes the partition's views from its newest database, and `top-final` also draws `build/hornby_bira/tap.png`, the west column around the TAP |
 | `make signoff` | both levels to GDS, `signoff run` at each level, the flat timing and the checks on the final results: the top's build runs beside the partition's sign-off run, and the flat timing and checks beside the top's (`SIGNOFF_FLAGS=--record` records both runs in `runs/signoff.csv`) |
-| `make flat-timing` | timing of both final netlists together in OpenSTA, each mode and corner |
-| `make final-checks` | floorplan and Vt, isolation, UPF, four-state and scan shift checks on the final results |
+| `make flat-timing` | timing of both final netlists together in OpenSTA, in func, ra_off, shift and capture at SS and FF; fails on negative slack and on any register that no clock reaches |
+| `make final-checks` | floorplan and Vt, TAP placement, isolation, UPF, four-state and scan shift checks on the final results |
 | `make views-port-net` | times one port's path on the routed top as sign-off does and as the models are written (default `tck` to `tdo`) |
-| `make views` | hand-off views in `build/views/` from the final databases: merged GDS, LEF, netlists, SPEF, SDC, UPF, a Liberty model for each mode at SS and FF, IR maps from the sign-off runs and the isolation checks; `make views-update` copies the LEF and models to `views/hornby_bira/`, and `make views-check` compares the models with the top's sign-off timing |
+| `make views` | hand-off views in `build/views/` from the final databases: merged GDS, LEF, netlists, SPEF, SDC, UPF, a Liberty model for each mode (func, ra_off, shift, capture) at SS and FF, IR maps from the sign-off runs and the isolation checks; `make views-update` copies the LEF and models to `views/hornby_bira/`, and `make views-check` compares the models with the top's sign-off timing |
