@@ -88,6 +88,22 @@ The tree step of the fixed flow against release 1.2's:
      - 116.1 um
      - 27.9 um
 
+Route step of the new layout
+----------------------------
+
+The first route of the fixed flow, read by the flow's own timing after routing, came out with hold +4.2 ps at FF
+(+3.6 ps in a sign-off timing run on that database) on the scan paths from the image registers to the ring flops,
+whose clk leaves arrive up to 60 ps later, and with setup +96.3 ps at SS on the ingress inputs into the partition. The
+partition's in-route cell ECO (``flow/scripts/eco_cells.tcl``) now also runs in the top's detailed route step
+(``flow/hornby_bira/post_detail_route.tcl``): threshold swaps aim at 16 ps of hold, a BUFx2 goes in front of each
+endpoint still under 12 ps, setup is brought to 101 ps at SS, and slew is repaired with 10% of margin. In the flow's
+timing it added 39 hold buffers and made one input buffer faster, for setup +100.3 ps; after fill the flow read setup
++102.4 ps and hold +10.9 ps.
+
+In that build the tck root's output net had the root buffer's name, ``tck_root``. The sign-off parasitics check
+failed on it: the netlist and SPEF read back in OpenSTA gave the net one load pin fewer than the database. Named
+``tck_tree``, the net reads back with every pin. The flow at 898e00f builds the layout whose views fd8af74 commits.
+
 Capture mode
 ------------
 
