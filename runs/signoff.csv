@@ -11,13 +11,13 @@ bira_ra,cell_area_um2,9997.17
 bira_ra,core_area_um2,40744.1
 bira_ra,die_area_um2,41632
 bira_ra,excepted_endpoints,0
-bira_ra,exceptions,4
+bira_ra,exceptions,6
 bira_ra,hold_slack_ns,0.00836
 bira_ra,period_ns,1.25
 bira_ra,power_mw,75.6195
 bira_ra,setup_slack_ns,0.01383
 bira_ra,synth_cells,64130
-bira_ra,timed_endpoints,43338
+bira_ra,timed_endpoints,65007
 bira_ra,wire_length_um,640715
 hornby_bira,bench_cycles_per_memory,10.828
 hornby_bira,bench_engines,3
