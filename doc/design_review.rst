@@ -2,7 +2,7 @@ Hornby-BIRA design review
 =========================
 
 The plan was reviewed against the requirements before any design work. Each finding below was worked through as a
-concrete case, and the plan was fixed before the RTL was written. A second review later added cases D1 to D5, the first sign-off run found D6, and release 1.3 added T1 to T5. The last
+concrete case, and the plan was fixed before the RTL was written. A second review later added cases D1 to D5, the first sign-off run found D6, and the work towards release 1.3 added T1 to T6. The last
 column names the testbench run (``+test=NAME`` of ``tb/hornby_bira_tb.sv``) or the script that covers each row.
 
 .. list-table::
@@ -159,8 +159,8 @@ column names the testbench run (``+test=NAME`` of ``tb/hornby_bira_tb.sv``) or t
      - medium
      - The TAP's cells are moved beside their pins after global placement, the ``tck`` tree starts at a root buffer
        fixed beside its pin, and each TAP input's first cell sits beside its pin.
-     - ``runs/2026-12-22-tap-and-capture.rst``; ``make views-check``; ``tap_inputs`` and ``tap_cells`` of
-       ``make final-checks``
+     - ``runs/2026-12-22-tap-and-capture.rst``; ``make views-check``, 140 of 140 comparisons within 5 ps, and
+       ``tap_inputs`` and ``tap_cells`` of ``make final-checks`` (``runs/2026-12-22-release-1.3.rst``)
    * - T2
      - A capture pulse on clk and cfg_clk at one tester edge. clk's tree is delayed to meet the partition's insertion
        and cfg_clk's is not, so a path from cfg_clk into clk takes the new value, and the captured pattern depends on
@@ -168,15 +168,15 @@ column names the testbench run (``+test=NAME`` of ``tb/hornby_bira_tb.sv``) or t
      - medium
      - clk and cfg_clk are pulsed in separate capture cycles, which the specification's test section states. The
        capture SDC bounds the paths between them without a hold check.
-     - capture mode of both levels' ``signoff run``
+     - capture mode of both levels' ``signoff run`` (``runs/2026-12-22-release-1.3.rst``)
    * - T3
      - In capture ``test_mode`` bypasses the reset synchronizers, so a reset that moves reaches the clear logic of its
        domain's registers in the same cycle, and the first stages' clears with a removal miss of 48 ps at SS.
      - medium
      - The tester holds ``rst_n``, ``cfg_rst_n`` and ``trst_n`` at 1 through capture, and the capture SDC holds them by
        case analysis, so no reset crosses in capture.
-     - crossings and slack of the top's ``signoff run`` in capture; ``runs/2026-12-22-tap-and-capture.rst`` gives the
-       rejected ways
+     - crossings and slack of the top's ``signoff run`` in capture (``runs/2026-12-22-release-1.3.rst``);
+       ``runs/2026-12-22-tap-and-capture.rst`` gives the rejected ways
    * - T4
      - Flat timing holds ``test_mode`` at 1 on the port in the test modes. OpenSTA passes no rising edge through a clock
        gate whose SE pin is held at 1, so 7,378 of 11,018 registers were untimed in the shift row.
@@ -189,5 +189,17 @@ column names the testbench run (``+test=NAME`` of ``tb/hornby_bira_tb.sv``) or t
        reads, so a release run on a new layout before the views are committed fails [[rebuilt]].
      - low
      - The new layout is built, ``make views`` and ``make views-update`` run and their output is committed, and only then
-       ``make signoff`` runs from an empty ``build/`` at that commit.
-     - the release record of the layout
+       ``make signoff`` runs from an empty ``build/`` at that commit. This holds only if the build repeats. It does
+       not yet: the first ``make signoff`` failed [[rebuilt]] on models from a working build, and the second, at the
+       commit that holds the first one's models, failed it again, because the top's route step parts from one build
+       to the next (T6). Open.
+     - ``runs/2026-12-22-release-1.3.rst``: [[rebuilt]] of the two ``make signoff`` runs, at 3ae3316 and 79960c2
+   * - T6
+     - The top's detailed route step does not repeat from an empty ``build/``: every database up to the routed one
+       before the cell ECO is the same bytes, but the ECO gives another figure on the same database at its 25th hold
+       buffer, and the final routing differs. The models then move by up to 17.9 ps, and the order of ``trst_n``'s
+       timing groups in the written models changes too.
+     - high
+     - Open: find the call of the ECO that does not repeat, write the models' groups in a fixed order, then build,
+       commit the models and run ``make signoff`` again.
+     - ``runs/2026-12-22-release-1.3.rst``

@@ -517,9 +517,13 @@ supported.
 Results
 -------
 
-The figures below are release 1.2's, on the layout that ``make`` builds at its commit: the partition and the top
-built by ``make signoff`` from an empty ``build/``. They will change with each new layout. Each names the run that made
-it. Release 1.1's figures are in ``runs/2026-12-21-release-1.1.rst``, release 1.0's in ``runs/2026-12-21-release.rst``.
+The figures below are those of the new layout, with the TAP beside its pins: the partition and the top built by
+``make signoff`` from an empty ``build/`` at 79960c2. This layout is **not signed off**: the top's sign-off run fails
+[[rebuilt]], because the top's route step does not repeat from one build to the next, so the committed models differ
+from those of any later build by up to 17.9 ps (``runs/2026-12-22-release-1.3.rst``). Release 1.2 is the signed-off
+layout. Each names the
+run that made it. Release 1.2's figures are in ``runs/2026-12-21-release-1.2.rst``, release 1.1's in
+``runs/2026-12-21-release-1.1.rst``, release 1.0's in ``runs/2026-12-21-release.rst``.
 
 .. list-table::
    :header-rows: 1
@@ -528,21 +532,22 @@ it. Release 1.1's figures are in ``runs/2026-12-21-release-1.1.rst``, release 1.
      - What was run
      - Record
    * - top sign-off
-     - ``signoff run signoff/hornby_bira.toml --release`` on the top that ``make signoff`` built from an empty
-       ``build/`` at 26057af
-     - Release 1.2 runs (``runs/2026-12-21-release-1.2.rst``)
+     - ``signoff run signoff/hornby_bira.toml`` inside ``make signoff`` at 79960c2, on the top that it built from an
+       empty ``build/``
+     - Release 1.3 runs (``runs/2026-12-22-release-1.3.rst``)
    * - partition sign-off
      - ``signoff run signoff/bira_ra.toml --release`` on the partition that the same ``make signoff`` built
-     - Release 1.2 runs, and ``make signoff`` from an empty build folder (``runs/2026-12-21-clean-signoff.rst``)
+     - Release 1.3 runs
    * - final checks
      - ``make final-checks`` on the same final results, inside that ``make signoff``
-     - ``make signoff`` from an empty build folder
+     - Release 1.3 runs
    * - flat timing
      - ``make flat-timing`` on both final netlists with their SPEF, inside that ``make signoff``
-     - ``make signoff`` from an empty build folder
+     - Release 1.3 runs
    * - views
-     - ``make views`` and ``make views-check`` on the same final results and the top's whole run, at 7904d2a
-     - ``make signoff`` from an empty build folder
+     - ``make views-check`` on the models that the build writes, against the top's whole run inside that
+       ``make signoff``
+     - Release 1.3 runs
 
 .. list-table::
    :header-rows: 1
@@ -553,7 +558,7 @@ it. Release 1.1's figures are in ``runs/2026-12-21-release-1.1.rst``, release 1.
      - Run
    * - verdict, top
      - SIGNOFF PASS
-     - SIGNOFF PASS under ``--release``, 31 passed
+     - SIGNOFF FAIL, 29 passed, failed rebuilt (open)
      - top sign-off
    * - verdict, partition
      - SIGNOFF PASS
@@ -561,19 +566,23 @@ it. Release 1.1's figures are in ``runs/2026-12-21-release-1.1.rst``, release 1.
      - partition sign-off
    * - setup at SS, func and ra_off
      - 0 ps or more
-     - +98.2 ps (``in_valid[7]`` into ``u_ra``)
+     - +101.1 ps (``in_valid[7]`` into ``u_ra``)
      - top sign-off
-   * - setup at SS, shift
+   * - setup at SS, shift and capture
      - 0 ps or more
-     - +4.99 ns at the registers (``cfg_addr[2]`` into ``u_cfg``), +1.76 ns at the outputs (``tdo``)
+     - +4.98 ns at the registers (``cfg_addr[6]`` into ``u_cfg``), +1.77 ns at the outputs (``tdo``)
      - top sign-off
    * - hold at FF, every mode
      - 0 ps or more
-     - +9.5 ps (``u_fuse_load/write_data[4]`` into the image SRAM's write data)
+     - +10.3 ps (``u_ring_out/g_ring[3].solution[9]`` into a ring's update flop)
      - top sign-off
-   * - setup at SS and hold at FF inside the partition
+   * - setup at SS and hold at FF inside the partition, func and ra_off
      - 0 ps or more
      - setup +13.8 ps (``rst_n`` to a bank clock-gate enable), hold +8.4 ps at FF and +23.0 ps at SS
+     - partition sign-off
+   * - setup at SS and hold inside the partition, shift and capture
+     - 0 ps or more
+     - setup +5.67 ns (``scan_in[14]`` into ``g_ingress[0]``), hold +8.4 ps at FF and +23.0 ps at SS
      - partition sign-off
    * - partition port registers against its mean clock arrival
      - 62.5 ps
@@ -582,32 +591,43 @@ it. Release 1.1's figures are in ``runs/2026-12-21-release-1.1.rst``, release 1.
    * - both levels timed together, func and ra_off
      - 0 ps or more
      - setup +27.9 ps at SS, hold +8.4 ps at FF; inside ``u_ra`` hold +8.4 ps at FF; across the boundary hold
-       +19.0 ps into and +14.6 ps out of ``u_ra``
+       +17.8 ps into and +12.9 ps out of ``u_ra``
      - flat timing
-   * - both levels timed together, shift
+   * - both levels timed together, shift and capture
      - 0 ps or more
-     - setup +1759.4 ps at SS and hold +9.1 ps at FF, inside ``u_ra`` hold +9.1 ps
+     - setup +1774.2 ps at SS, hold +8.4 ps at FF and +23.0 ps at SS, inside ``u_ra`` hold +8.4 ps at FF
+     - flat timing
+   * - registers that both edges of a clock reach, every mode and corner
+     - every one
+     - 11,018 of 11,018
      - flat timing
    * - mean clock arrival at the registers (insertion delay), SS
      -
-     - clk 337.0 ps, cfg_clk 69.6 ps, tck 121.3 ps
+     - clk 339.6 ps, cfg_clk 70.6 ps, tck 111.3 ps
      - top sign-off
    * - mean clock arrival at the registers (insertion delay), FF
      -
-     - clk 214.8 ps, cfg_clk 42.9 ps, tck 78.5 ps
+     - clk 215.6 ps, cfg_clk 43.6 ps, tck 68.8 ps
      - top sign-off
    * - port registers against the mean clock arrival, clk at SS
      - 62.5 ps
-     - 50.0 ps
+     - 46.4 ps
      - top sign-off
+   * - TAP inputs' first cells from their pins
+     - 5 um
+     - ``tck`` 1.2 um (the tree's root buffer), ``tms``, ``tdi`` and ``trst_n`` 1.3 um
+     - final checks
+   * - TAP cells from the TAP's pins
+     - 40 um
+     - 771 cells within 36.8 um
+     - final checks
    * - timing models against sign-off
      - within 5 ps
-     - within 4.2 ps at every port group, mode and corner except the TAP at SS: ``tdo`` output hold +7.6 ps and
-       output setup -6.9 ps, ``tms`` hold -5.7 ps and setup +5.7 ps (12 of 104 comparisons fail)
+     - 140 of 140 comparisons pass on the models that the build writes, within 3.4 ps at every port group, mode and corner; the TAP within 1.4 ps
      - views
    * - static IR drop of VDD at the top, at 1.25 times the peak window (estimate)
      - 2.0%
-     - 1.08% (7.54 mV) at a clock buffer (``clkbuf_3_2_0_clk``)
+     - 1.07% (7.46 mV) at a clock buffer (``clkbuf_3_2_0_clk``)
      - top sign-off
    * - static IR drop of VDD_RA at the top (estimate)
      - 2.0%
@@ -660,14 +680,14 @@ it. Release 1.1's figures are in ``runs/2026-12-21-release-1.1.rst``, release 1.
      - top sign-off, partition sign-off
    * - LVS, metal traced to pins
      - clean
-     - 0 shorts, 0 of 9,598 nets open at the top, 0 of 76,192 in the partition
+     - 0 shorts, 0 of 9,624 nets open at the top, 0 of 76,192 in the partition
      - top sign-off, partition sign-off
 
 What was not checked
 --------------------
 
-Both levels end in SIGNOFF PASS, under ``--release`` too, with an empty ``signoff/pending``. What those runs and the
-project's own checks do not cover:
+Release 1.2 ends in SIGNOFF PASS at both levels, under ``--release`` too, with an empty ``signoff/pending``. The new
+layout's top fails [[rebuilt]] (see Results). What those runs and the project's own checks do not cover:
 
 * LVS. The kit has no LVS deck. The GDS's metal and vias were traced to the cells' pins, and no device was extracted.
   At the top the partition was traced to its pins, and its own run traced its inside.
@@ -679,7 +699,9 @@ project's own checks do not cover:
 * IR drop is static only, at 1.25 times the peak window of the testbench's workload run.
 * Capture is timed at 10 ns with the resets held at 1. At-speed capture, reset faults in capture and capture pulses on
   clk and cfg_clk at one edge are not timed.
-* The timing models hold their ports' wires as lumped capacitance. The ``tck`` port net runs from the west edge to its first clock
-  buffer (8.31 fF in this layout's extraction; 87 um and 8.56 fF on the third layout, where ``make views-port-net``
-  timed the path both ways), and its RC delay, which a Liberty pin cannot hold, moves the TAP ports up to 7.6 ps away
-  from sign-off at SS (see Results).
+* The timing models hold their ports' wires as lumped capacitance. Release 1.2's ``tck`` port net ran 87 um to its
+  first clock buffer (8.3 to 8.6 fF), and its RC delay moved the TAP ports up to 7.6 ps away from sign-off at SS. In
+  this layout every TAP port net is a short stub (``tck`` 0.12 fF, ``tms``, ``tdi`` and ``trst_n`` 0.11 fF, ``tdo``
+  0.42 fF in the final SPEF), and the models read within 1.4 ps of sign-off at the TAP (see Results). A port net that
+  grows in a later layout brings the miss back; the ``tap_inputs`` and ``tap_cells`` checks of ``make final-checks``
+  fail on a TAP input's first cell more than 5 um from its pin or a TAP cell more than 40 um from the TAP's pins.

@@ -338,3 +338,23 @@ macros.
      - router 0; deck clean
      - every step PASS; SIGNOFF PASS at both levels; flat timing and final checks PASS; 4 h 17 min
      - 2026-12-22-make-signoff.rst
+   * - make signoff from an empty build/ at 3ae3316: new top with the TAP at its pins, capture mode
+     - both
+     - sign-off
+     - bira_ra +13.8, top +101.1
+     - 0
+     - bira_ra +8.4, top +10.2
+     - 0
+     - router 0; deck clean
+     - bira_ra SIGNOFF PASS; top SIGNOFF FAIL on rebuilt only (models of a working build); views-check 140 of 140
+     - 2026-12-22-release-1.3.rst
+   * - make signoff from an empty build/ at 79960c2, with the first run's models
+     - both
+     - sign-off
+     - bira_ra +13.8, top +101.1
+     - 0
+     - bira_ra +8.4, top +10.3
+     - 0
+     - router 0; deck clean
+     - bira_ra SIGNOFF PASS, 28 passed under --release; top SIGNOFF FAIL on rebuilt only (top route does not repeat); flat timing and final checks PASS
+     - 2026-12-22-release-1.3.rst

@@ -21,27 +21,23 @@ reason in the specification's section on RTL freeze: the TAP no longer clears th
 (review case D6), and the dispatcher's idle assertion starts at the first reset.
 
 Commits from b3a175d on build a new top layout, with the TAP beside its pins and a capture mode at both levels
-(`runs/2026-12-22-tap-and-capture.rst`). The partition's layout is that of release 1.2. The new layout is **not yet
-signed off**: its views are committed at fd8af74, and the sections below give what has run on it. Release 1.2 is the
-signed-off hand-over until then: the layout that `make signoff SIGNOFF_FLAGS=--record` built at eedc4e0, from an empty
-`build/`, passing every step in one piece in 4 h 17 min (`runs/2026-12-22-make-signoff.rst`), and `signoff run
---release` at both levels.
+(`runs/2026-12-22-tap-and-capture.rst`), on the partition of release 1.2. It is **not signed off**, and no
+`release-1.3` tag is set: two runs of `make signoff SIGNOFF_FLAGS=--record` from an empty `build/`, at 3ae3316 and at
+79960c2, each passed every step but the top's sign-off run, which failed only [[rebuilt]]. The top's route step does
+not repeat from an empty `build/` (its cell ECO parts from one run to the next on the same routed database), so the
+committed models never match the next build's (`runs/2026-12-22-release-1.3.rst`). Release 1.2 stays the signed-off
+hand-over: the layout that `make signoff SIGNOFF_FLAGS=--record` built at eedc4e0, from an empty `build/`
+(`runs/2026-12-22-make-signoff.rst`), and `signoff run --release` at both levels. Release 1.1 is also signed off.
 
-The third layout, built by the flow at 2ca46fc before 7990079 changed the route step's cell ECO, is release 1.1 and is
-also signed off at both levels, under `--release` too.
+### New layout
 
-### New layout, working build
+`make signoff SIGNOFF_FLAGS=--record` at 79960c2, from an empty `build/` (`runs/2026-12-22-release-1.3.rst`):
 
-Runs on a working build of the layout of 898e00f, whose LEF and models fd8af74 commits
-(`runs/2026-12-22-tap-and-capture.rst`):
-
-* `bira_ra` whole run: 27 passed; failed only record, because the capture mode adds 21,669 timed endpoints and two
-  exceptions that `runs/signoff.csv` does not yet hold. Capture: setup +5.67 ns at SS, hold +8.4 ps at FF.
-* `hornby_bira` whole run, beside the partition's: 29 passed; failed levels, because it read the partition's run before
-  that had ended, and record. Setup +101.05 ps at SS, hold +10.34 ps at FF; shift and capture setup +1.774 ns at SS
-  (`tdo`). Its power and IR figures are not valid, for the same reason as levels.
-* `make flat-timing` PASS: setup +27.9 ps at SS, hold +8.4 ps at FF; shift and capture setup +1774.2 ps at SS, hold
-  +8.4 ps at FF; 11,018 of 11,018 registers clocked in every mode.
+* `bira_ra` **SIGNOFF PASS**: 27 passed; under `--release` on the same databases, 28 passed. The partition repeats
+  release 1.2's layout.
+* `hornby_bira` **SIGNOFF FAIL**: 29 passed; failed only rebuilt, whose models 79960c2 took from the first run.
+* `make flat-timing` PASS (11,018 of 11,018 registers clocked in every mode) and `make final-checks` PASS.
+* `make views-check` PASS on each build: 140 of 140 comparisons within 5 ps, the TAP within 1.4 ps.
 
 ### Layout of release 1.2
 
@@ -92,8 +88,9 @@ Verdicts of the whole runs (`signoff run --record`), with the sign-off configura
   before that run had ended; the second ran alone after it, and `--record` replaced the first run's figures in
   `runs/signoff.csv`.
 
-The figures in the table below come from the runs of the layout at this commit (`make signoff` at eedc4e0, whose
-figures equal those of the run at 26057af and of release 1.2), unless the row names another run.
+The figures in the table below come from the runs of the new layout, which is not signed off (`make signoff` at
+79960c2 from an empty `build/`, `runs/2026-12-22-release-1.3.rst`), unless the row names another run. Release 1.2's
+signed-off figures are in `runs/2026-12-21-release-1.2.rst`.
 
 ### Release 1.0
 
@@ -127,19 +124,24 @@ static IR 0.56% on VDD_RA; the top's levels check; flat timing on the partition'
 | outline | about 1.5:1 at 53% | 273.834 x 183.33 um (50,202 um2, 1.49:1); 51.0% of the top's core with the partition's contents counted (50 to 56% allowed) | `make final-checks` |
 | setup, bira_ra | no negative slack | +13.8 ps at SS | whole run, bira_ra |
 | hold, bira_ra | no negative slack | +8.4 ps at FF, +23.0 ps at SS | whole run, bira_ra |
-| setup and hold, hornby_bira | no negative slack | setup +98.2 ps at SS (func and ra_off); hold +9.5 ps at FF | whole run, hornby_bira |
-| flat timing across both levels | no negative slack | setup +27.9 ps at SS; hold +8.4 ps at FF; inside `u_ra` hold +8.4 ps at FF; across the boundary hold +19.0 ps into and +14.6 ps out of `u_ra` | `make flat-timing` |
-| ports against the mean clock arrival | 62.5 ps | bira_ra 62.2 ps at SS (`g_ingress[4]`, 0 of 1,974 over); hornby_bira 50.0 ps at SS (0 of 152 over) | whole runs, clocks |
+| setup and hold, hornby_bira | no negative slack | setup +101.1 ps at SS (func and ra_off); hold +10.3 ps at FF (every mode) | whole run, hornby_bira |
+| shift and capture, hornby_bira | no negative slack | setup +4.98 ns at SS at the registers, +1.77 ns at `tdo`; hold +10.3 ps at FF, +38.6 ps at SS | whole run, hornby_bira |
+| shift and capture, bira_ra | no negative slack | setup +5.67 ns at SS; hold +8.4 ps at FF, +23.0 ps at SS | whole run, bira_ra |
+| flat timing across both levels, func and ra_off | no negative slack | setup +27.9 ps at SS; hold +8.4 ps at FF; inside `u_ra` hold +8.4 ps at FF; across the boundary hold +17.8 ps into and +12.9 ps out of `u_ra` | `make flat-timing` |
+| flat timing, shift and capture | no negative slack, every register clocked | setup +1774.2 ps at SS; hold +8.4 ps at FF, +23.0 ps at SS; 11,018 of 11,018 registers clocked in every mode and corner | `make flat-timing` |
+| ports against the mean clock arrival | 62.5 ps | bira_ra 62.2 ps at SS (`g_ingress[4]`, 0 of 1,974 over); hornby_bira 46.4 ps at SS (0 of 152 over) | whole runs, clocks |
 | rtl proof of the partition | every register | 6 of 6 items, 9,633 registers | whole run, bira_ra |
-| static IR drop at 1.25 x peak (estimate) | bira_ra 0.4%, top 2.0% | bira_ra VDD_RA 0.39%, VSS 0.38%; hornby_bira VDD 1.08%, VDD_RA 0.34%, VSS 1.93% | whole runs |
+| static IR drop at 1.25 x peak (estimate) | bira_ra 0.4%, top 2.0% | bira_ra VDD_RA 0.39%, VSS 0.38%; hornby_bira VDD 1.07%, VDD_RA 0.34%, VSS 1.93% | whole runs |
 | power in the peak window (estimate) | stated | bira_ra 75.6 mW; top 82.5 mW with the partition counted | whole runs |
 | slew | 0.32 ns at SS | bira_ra 0.285 ns worst; hornby_bira within | whole runs, electrical |
 | unclamped crossings, isolation, UPF | none | 0 of 166; UPF strategies match the clamps | `make final-checks` |
 | four-state simulation with VDD_RA off | no unknown | none | `make final-checks` |
 | scan shift through every chain | every chain | every chain on the final netlists, and a cut chain fails | `make final-checks` |
-| SLVT share | at most 35% | 20.1% over both levels (16,529 of 82,418 cells), 20.0% in bira_ra | `make final-checks` |
-| DRC, LVS, router | clean | bira_ra deck clean (258 rules), LVS traced clean, 0 router violations; top deck clean on 107 of 532 windows, LVS traced clean, 0 router violations (bira_ra: deck on 87 of 432 windows) | whole runs |
-| timing models of the top against sign-off | within 5 ps | within 4.2 ps at every port group, mode and corner except the TAP at SS: `tdo` output hold +7.6 ps and setup -6.9 ps, `tms` input hold -5.7 ps and setup +5.7 ps (12 of 104 comparisons fail, a listed miss; cause: the 87 um `tck` port net's RC delay, which a Liberty pin cannot hold, timed both ways by `make views-port-net` on the third layout) | `make views-check` at 7904d2a |
+| SLVT share | at most 35% | 19.9% over both levels (16,444 of 82,450 cells), 20.0% in bira_ra | `make final-checks` |
+| TAP beside its pins | first cell within 5 um, every TAP cell within 40 um | `tck` 1.2 um (root buffer), `tms`, `tdi`, `trst_n` 1.3 um; 771 cells within 36.8 um | `make final-checks` |
+| DRC, LVS, router | clean | bira_ra deck clean (258 rules), LVS traced clean, 0 router violations; top deck clean on 107 of 532 windows, LVS traced clean (0 of 9,624 nets open), 0 router violations (bira_ra: deck on 87 of 432 windows) | whole runs |
+| timing models of the top against sign-off | within 5 ps | on each of the two builds, 140 of 140 comparisons pass: within 3.4 ps at every port group, mode (func, ra_off, shift, capture) and corner, the TAP within 1.4 ps (release 1.2: 12 of 104 failed on the TAP at SS, up to 7.6 ps) | `make views-check` after each `make signoff` |
+| committed models against the build ([[rebuilt]]) | 0.5 ps or 1% | **fails**: 27 to 42 entries differ in each model, up to 17.9 ps (`fuse_valid` setup at FF), because the top's route does not repeat (open) | whole run, hornby_bira |
 
 ## Layout of the repository
 
