@@ -172,9 +172,9 @@ The test command, which CI runs through `.ci/run`:
 It runs the reference model's self-test, `signoff run --only lock,design,bench,coverage,mutants` at both levels, the
 partition's flow through global placement with its constraint, macro and supply checks, `signoff run --early` at both
 levels, and the floorplan and scan target check with its negative test. The benches of the two levels and the
-partition's placement run side by side, five cores each. On a clean clone at commit 6070695, with an empty HOME,
-it passed in 874 s (14.6 minutes) on this 15-core machine with nothing beside it (908 s at f882382 beside `make views`
-on four cores). The commit after 6070695 changes the README only.
+partition's placement run side by side, five cores each. On a clean clone at commit 21cd584, with an empty HOME,
+it passed in 382 s (6.4 minutes) on this 15-core machine with nothing beside it. The commit after 21cd584 changes the
+README only.
 
 Other targets:
 
