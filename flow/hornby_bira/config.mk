@@ -60,9 +60,9 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL            = $(TOP_FLOW_DIR)/pre_cts.tcl
 export POST_CTS_TCL           = $(TOP_FLOW_DIR)/post_cts.tcl
 
-# Cell ECO inside the detailed route step, and threshold swaps on the routed
-# database before the final report (see post_detail_route.tcl and eco.tcl)
-export POST_DETAIL_ROUTE_TCL = $(TOP_FLOW_DIR)/post_detail_route.tcl
+# Cell ECO at the start of the fill step, and threshold swaps on the routed
+# database before the final report (see pre_fillcell.tcl and eco.tcl)
+export PRE_FILLCELL_TCL      = $(TOP_FLOW_DIR)/pre_fillcell.tcl
 export POST_DENSITY_FILL_TCL = $(TOP_FLOW_DIR)/eco.tcl
 
 # The grid reaches M9, to which the platform gives no resistance

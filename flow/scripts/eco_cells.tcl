@@ -12,17 +12,26 @@
 #   4. new and resized cells legalized with the rest locked, incremental
 #      global route, detailed route
 #
-# It runs in one of two ways:
+# It runs in one of three ways:
 #   * inside the flow's detailed route step (ECO_IN_ROUTE=1, from the
 #     POST_DETAIL_ROUTE_TCL hook), where the router still holds its own
 #     routing and its second pass routes only the nets that the edits
 #     changed. The parasitics come from a session of its own that extracts
 #     a copy of the routed database, because extraction rewrites the wires
 #     in memory that the router writes out.
+#   * at the start of the fill step (ECO_BEFORE_FILL=1, from the
+#     PRE_FILLCELL_TCL hook), on the routed database that the step has just
+#     read (5_2_route.odb), which a session of its own extracts. The edits
+#     and the router's run start from the database as read from its file,
+#     so that two builds of the same database repeat. Inside the route step
+#     they did not on the top: there, after the router's threads had run,
+#     the incremental global route of the edited nets gave other guides in
+#     one build than in the next, and the final routing differed.
 #   * on a routed and filled database in a session of its own (6_1_fill.odb,
-#     with the parasitics of ECO_SPEF). The router then starts from nothing
-#     and routes the whole block again: a first pass over the partition
-#     took as long as its first detailed route.
+#     with the parasitics of ECO_SPEF).
+# Out of the route step, the router starts from nothing and routes the whole
+# block again: a first pass over the partition took as long as its first
+# detailed route.
 #
 # Timing reads the flow SDC again with the tree built, so that the port
 # budgets count from the routed mean arrival as sign-off's do.
@@ -33,11 +42,18 @@
 # ECO_SLEW_MARGIN (percent), ECO_DRY (1: report and stop).
 
 set in_route [expr { [info exists ::env(ECO_IN_ROUTE)] && $::env(ECO_IN_ROUTE) }]
+set in_fill [expr { [info exists ::env(ECO_BEFORE_FILL)] && $::env(ECO_BEFORE_FILL) }]
 source $::env(PROJECT_ROOT)/flow/scripts/eco.tcl
 if { $in_route } {
   # Extract a copy of the routed database in a session of its own
   orfs_write_db $::env(RESULTS_DIR)/5_2_route_before_eco.odb
   set ::env(ECO_EXTRACT_ODB) 5_2_route_before_eco.odb
+  exec $::env(OPENROAD_EXE) -exit -no_init -no_splash -threads $::env(NUM_CORES) \
+    $::env(PROJECT_ROOT)/flow/scripts/eco_extract.tcl >@ stdout 2>@ stderr
+} elseif { $in_fill } {
+  # The fill step has read the routed database; extract its file in a
+  # session of its own
+  set ::env(ECO_EXTRACT_ODB) 5_2_route.odb
   exec $::env(OPENROAD_EXE) -exit -no_init -no_splash -threads $::env(NUM_CORES) \
     $::env(PROJECT_ROOT)/flow/scripts/eco_extract.tcl >@ stdout 2>@ stderr
 } else {
@@ -167,7 +183,7 @@ set insts_before [eco_cells_snapshot]
 set nets_before [eco_nets_snapshot]
 
 # The router's incremental pass follows every edit from here
-if { !$in_route } { remove_fillers }
+if { !$in_route && !$in_fill } { remove_fillers }
 source $::env(FASTROUTE_TCL)
 global_route -start_incremental
 
@@ -180,8 +196,8 @@ if { [sta::worst_slack_cmd max] * 1e12 < $setup_margin } {
   eco_report "cells after setup sizing"
 }
 
-# 2. Hold: slower flavors in the route step, then buffers
-if { $in_route } {
+# 2. Hold: slower flavors in the route and fill steps, then buffers
+if { $in_route || $in_fill } {
   eco_hold_by_flavor $::env(ECO_HOLD_SWAP_TARGET) $setup_guard
   eco_report "cells after hold swaps"
 }
@@ -300,14 +316,15 @@ dict for { name net } $touched {
 puts "eco_cells: wires of [dict size $touched] nets destroyed, $neighbours of them on neighbouring cells"
 
 global_route -end_incremental
-orfs_write_db $::env(RESULTS_DIR)/6_eco_cells_placed.odb
+set stem [expr { $in_fill ? "5_3_eco_cells" : "6_eco_cells" }]
+orfs_write_db $::env(RESULTS_DIR)/${stem}_placed.odb
 
 # The router can still stop with DRT-1231 on a pin of an untouched cell. Its
 # cell's and neighbours' nets then lose their wires too, get new guides, and
 # the router runs again, up to three times.
 for { set attempt 1 } { 1 } { incr attempt } {
   utl::teeStringBegin
-  set failed [catch { detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_cells_drc.rpt \
+  set failed [catch { detailed_route -output_drc $::env(REPORTS_DIR)/${stem}_drc.rpt \
     -droute_end_iter 64 -verbose 1 } message]
   set log [utl::teeStringEnd]
   if { !$failed } { break }
@@ -336,9 +353,17 @@ for { set attempt 1 } { 1 } { incr attempt } {
   global_route -end_incremental
   puts "eco_cells: detailed_route attempt $attempt stopped on [llength [lsort -unique $pins]] pins without access; wires of [dict size $more] more nets destroyed"
 }
-check_antennas -report_file $::env(REPORTS_DIR)/6_eco_cells_antennas.log
+check_antennas -report_file $::env(REPORTS_DIR)/${stem}_antennas.log
 if { ![design_is_routed] } {
   error "eco_cells: the design has unrouted nets"
+}
+
+if { $in_fill } {
+  # The fill step places the fillers and writes the database
+  global_connect
+  eco_report "cells after the ECO's detailed route (parasitics of the edited nets estimated)"
+  puts "eco_cells: done in the fill step"
+  return
 }
 
 filler_placement $::env(FILL_CELLS)
