@@ -101,7 +101,7 @@ $(VIEWS_DIR)/reference/hornby_bira_$(1)_$(2).tsv: $(VIEWS_TOP_DB) $(VIEWS_SPEF_$
 
 $(VIEWS_DIR)/lib/hornby_bira_$(1)_$(2).lib: $(VIEWS_TOP_DB) $(VIEWS_SPEF_$(2)) constraints/hornby_bira_$(1).sdc \
     $(TOP_RA_VIEWS)/bira_ra_$(2).lib $(VIEWS_DIR)/reference/hornby_bira_$(1)_$(2).tsv flow/views/timing_model.tcl flow/views/session.tcl \
-    flow/views/derate_sdf.py flow/views/early_model.py
+    flow/views/derate_sdf.py flow/views/early_model.py flow/views/sort_timing.py
 	mkdir -p $$(@D)
 	rm -f $$@ $$(@:.lib=_early.lib)
 	$(VIEWS_TOP_ORFS) --silent run CORNERS=$(2) RUN_SCRIPT=$(CURDIR)/flow/views/timing_model.tcl \

@@ -55,9 +55,14 @@ def main():
     if not moved:
         print("early_model: FAIL no clocked output arc found")
         return 1
+    maker = "(flow/views/timing_model.tcl, flow/views/sort_timing.py)"
+    early = "".join(pieces)
+    if maker not in early:
+        print(f"early_model: FAIL no line naming {maker} in {arguments.late}")
+        return 1
     with open(arguments.early, "w") as target:
-        target.write("".join(pieces).replace("(flow/views/timing_model.tcl)",
-                                             "(flow/views/timing_model.tcl and flow/views/early_model.py)", 1))
+        target.write(early.replace(maker, "(flow/views/timing_model.tcl, flow/views/sort_timing.py and "
+                                          "flow/views/early_model.py)", 1))
     print(f"early_model: moved {len(moved)} clocked output tables to their early arrival")
     return 0
 
