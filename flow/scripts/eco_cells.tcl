@@ -21,17 +21,19 @@
 #     in memory that the router writes out.
 #   * at the start of the fill step (ECO_BEFORE_FILL=1, from the
 #     PRE_FILLCELL_TCL hook), on the routed database that the step has just
-#     read (5_2_route.odb), which a session of its own extracts. The edits
-#     and the router's run start from the database as read from its file,
-#     so that two builds of the same database repeat. Inside the route step
-#     they did not on the top: there, after the router's threads had run,
-#     the incremental global route of the edited nets gave other guides in
-#     one build than in the next, and the final routing differed.
+#     read (5_2_route.odb), which a session of its own extracts. Every
+#     signal net's wires are destroyed first, so that the global router
+#     starts from the global route step's guides, and the router then routes
+#     the whole block again from the edited placement. The edits and the
+#     router start from the database as read from its file, so that two
+#     builds of the same database repeat. Inside the route step they did not
+#     on the top: there, after the router's threads had run, the incremental
+#     global route of the edited nets gave other guides in one build than in
+#     the next, and the final routing differed.
 #   * on a routed and filled database in a session of its own (6_1_fill.odb,
-#     with the parasitics of ECO_SPEF).
-# Out of the route step, the router starts from nothing and routes the whole
-# block again: a first pass over the partition took as long as its first
-# detailed route.
+#     with the parasitics of ECO_SPEF). The router then starts from nothing
+#     and routes the whole block again: a first pass over the partition took
+#     as long as its first detailed route.
 #
 # Timing reads the flow SDC again with the tree built, so that the port
 # budgets count from the routed mean arrival as sign-off's do.
@@ -185,6 +187,23 @@ set nets_before [eco_nets_snapshot]
 # The router's incremental pass follows every edit from here
 if { !$in_route && !$in_fill } { remove_fillers }
 source $::env(FASTROUTE_TCL)
+if { $in_fill } {
+  # Destroy every signal net's wires, so that the global router starts from
+  # the guides of the global route step as it does in the route step. With
+  # the wires in place it routes no net that has them, and repair_design
+  # stopped with RSZ-0074 on nets whose new global route reached only some
+  # of their pins. The router below routes the whole block again in any
+  # case; the timing keeps the parasitics read above.
+  set destroyed 0
+  foreach net [$block getNets] {
+    set wire [$net getWire]
+    if { $wire ne "NULL" } {
+      odb::dbWire_destroy $wire
+      incr destroyed
+    }
+  }
+  puts "eco_cells: wires of $destroyed nets destroyed before the global router starts"
+}
 global_route -start_incremental
 
 # 1. Setup: faster flavors first, then sizing, on paths under the margin
@@ -313,7 +332,7 @@ dict for { name net } $touched {
   set wire [$net getWire]
   if { $wire ne "NULL" } { odb::dbWire_destroy $wire }
 }
-puts "eco_cells: wires of [dict size $touched] nets destroyed, $neighbours of them on neighbouring cells"
+puts "eco_cells: [dict size $touched] nets to route again, $neighbours of them on neighbouring cells"
 
 global_route -end_incremental
 set stem [expr { $in_fill ? "5_3_eco_cells" : "6_eco_cells" }]
