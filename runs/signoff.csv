@@ -27,17 +27,17 @@ hornby_bira,bench_memory_cycles_max,30
 hornby_bira,bench_peak_end_ns,2952
 hornby_bira,bench_peak_memories,83
 hornby_bira,bench_peak_start_ns,2119.5
-hornby_bira,cell_area_um2,1191.77
+hornby_bira,cell_area_um2,1191.84
 hornby_bira,core_area_um2,49219.2
 hornby_bira,die_area_um2,50202
 hornby_bira,engine_cycles_per_memory,32.484
 hornby_bira,excepted_endpoints,2830
 hornby_bira,exceptions,54
-hornby_bira,hold_slack_ns,0.010252
+hornby_bira,hold_slack_ns,0.010085
 hornby_bira,max_delays_ns,31.25
 hornby_bira,period_ns,1.25
-hornby_bira,power_mw,82.5165
-hornby_bira,setup_slack_ns,0.101055
+hornby_bira,power_mw,82.516
+hornby_bira,setup_slack_ns,0.101076
 hornby_bira,synth_cells,7344
 hornby_bira,timed_endpoints,13077
-hornby_bira,wire_length_um,65843
+hornby_bira,wire_length_um,65822.5
