@@ -189,17 +189,21 @@ column names the testbench run (``+test=NAME`` of ``tb/hornby_bira_tb.sv``) or t
        reads, so a release run on a new layout before the views are committed fails [[rebuilt]].
      - low
      - The new layout is built, ``make views`` and ``make views-update`` run and their output is committed, and only then
-       ``make signoff`` runs from an empty ``build/`` at that commit. This holds only if the build repeats. It does
-       not yet: the first ``make signoff`` failed [[rebuilt]] on models from a working build, and the second, at the
-       commit that holds the first one's models, failed it again, because the top's route step parts from one build
-       to the next (T6). Open.
-     - ``runs/2026-12-22-release-1.3.rst``: [[rebuilt]] of the two ``make signoff`` runs, at 3ae3316 and 79960c2
+       ``make signoff`` runs from an empty ``build/`` at that commit. This holds only if the build repeats: the runs
+       at 3ae3316 and 79960c2 failed [[rebuilt]], because the top's route step parted from one build to the next (T6).
+       055a516 commits the models of a build with the ECO in the fill step, and ``make signoff`` at 055a516 from an
+       empty ``build/`` passed [[rebuilt]].
+     - ``runs/2026-12-22-release-1.3.rst``: [[rebuilt]] of the three ``make signoff`` runs, at 3ae3316, 79960c2 and
+       055a516
    * - T6
      - The top's detailed route step does not repeat from an empty ``build/``: every database up to the routed one
        before the cell ECO is the same bytes, but the ECO gives another figure on the same database at its 25th hold
        buffer, and the final routing differs. The models then move by up to 17.9 ps, and the order of ``trst_n``'s
        timing groups in the written models changes too.
      - high
-     - Open: find the call of the ECO that does not repeat, write the models' groups in a fixed order, then build,
-       commit the models and run ``make signoff`` again.
-     - ``runs/2026-12-22-release-1.3.rst``
+     - The top's cell ECO runs at the start of the fill step, on the routed database as read from its file, with
+       every signal net's wires destroyed first so that the global router starts from the global route step's
+       guides; the router then routes the whole block again. The model writer sorts each pin's timing groups. Which
+       call of the in-route ECO parted was not found.
+     - ``runs/2026-12-22-release-1.3.rst``: the fill step run twice on one routed database (same bytes), the build at
+       8724d54 against the ``make signoff`` at 055a516, and that run's [[rebuilt]]

@@ -517,13 +517,11 @@ supported.
 Results
 -------
 
-The figures below are those of the new layout, with the TAP beside its pins: the partition and the top built by
-``make signoff`` from an empty ``build/`` at 79960c2. This layout is **not signed off**: the top's sign-off run fails
-[[rebuilt]], because the top's route step does not repeat from one build to the next, so the committed models differ
-from those of any later build by up to 17.9 ps (``runs/2026-12-22-release-1.3.rst``). Release 1.2 is the signed-off
-layout. Each names the
-run that made it. Release 1.2's figures are in ``runs/2026-12-21-release-1.2.rst``, release 1.1's in
-``runs/2026-12-21-release-1.1.rst``, release 1.0's in ``runs/2026-12-21-release.rst``.
+The figures below are those of release 1.3, with the TAP beside its pins: the partition and the top built by
+``make signoff`` from an empty ``build/`` at 055a516, whose sign-off runs passed at both levels, and the release runs
+on the same databases (``runs/2026-12-22-release-1.3.rst``). Each names the run that made it. Release 1.2's figures
+are in ``runs/2026-12-21-release-1.2.rst``, release 1.1's in ``runs/2026-12-21-release-1.1.rst``, release 1.0's in
+``runs/2026-12-21-release.rst``.
 
 .. list-table::
    :header-rows: 1
@@ -532,8 +530,8 @@ run that made it. Release 1.2's figures are in ``runs/2026-12-21-release-1.2.rst
      - What was run
      - Record
    * - top sign-off
-     - ``signoff run signoff/hornby_bira.toml`` inside ``make signoff`` at 79960c2, on the top that it built from an
-       empty ``build/``
+     - ``signoff run signoff/hornby_bira.toml --release`` at ff06515 on the top that ``make signoff`` built from an
+       empty ``build/`` at 055a516, whose own run of the same configuration passed
      - Release 1.3 runs (``runs/2026-12-22-release-1.3.rst``)
    * - partition sign-off
      - ``signoff run signoff/bira_ra.toml --release`` on the partition that the same ``make signoff`` built
@@ -558,7 +556,7 @@ run that made it. Release 1.2's figures are in ``runs/2026-12-21-release-1.2.rst
      - Run
    * - verdict, top
      - SIGNOFF PASS
-     - SIGNOFF FAIL, 29 passed, failed rebuilt (open)
+     - SIGNOFF PASS under ``--release``, 31 passed
      - top sign-off
    * - verdict, partition
      - SIGNOFF PASS
@@ -570,11 +568,11 @@ run that made it. Release 1.2's figures are in ``runs/2026-12-21-release-1.2.rst
      - top sign-off
    * - setup at SS, shift and capture
      - 0 ps or more
-     - +4.98 ns at the registers (``cfg_addr[6]`` into ``u_cfg``), +1.77 ns at the outputs (``tdo``)
+     - +4.97 ns at the registers (``cfg_addr[7]`` into ``u_cfg``), +1.78 ns at the outputs (``tdo``)
      - top sign-off
    * - hold at FF, every mode
      - 0 ps or more
-     - +10.3 ps (``u_ring_out/g_ring[3].solution[9]`` into a ring's update flop)
+     - +10.1 ps (``u_ring_out/g_ring[3].solution[9]`` into a ring's update flop)
      - top sign-off
    * - setup at SS and hold at FF inside the partition, func and ra_off
      - 0 ps or more
@@ -591,11 +589,11 @@ run that made it. Release 1.2's figures are in ``runs/2026-12-21-release-1.2.rst
    * - both levels timed together, func and ra_off
      - 0 ps or more
      - setup +27.9 ps at SS, hold +8.4 ps at FF; inside ``u_ra`` hold +8.4 ps at FF; across the boundary hold
-       +17.8 ps into and +12.9 ps out of ``u_ra``
+       +17.8 ps into and +14.2 ps out of ``u_ra``
      - flat timing
    * - both levels timed together, shift and capture
      - 0 ps or more
-     - setup +1774.2 ps at SS, hold +8.4 ps at FF and +23.0 ps at SS, inside ``u_ra`` hold +8.4 ps at FF
+     - setup +1775.0 ps at SS, hold +8.4 ps at FF and +23.0 ps at SS, inside ``u_ra`` hold +8.4 ps at FF
      - flat timing
    * - registers that both edges of a clock reach, every mode and corner
      - every one
@@ -603,15 +601,15 @@ run that made it. Release 1.2's figures are in ``runs/2026-12-21-release-1.2.rst
      - flat timing
    * - mean clock arrival at the registers (insertion delay), SS
      -
-     - clk 339.6 ps, cfg_clk 70.6 ps, tck 111.3 ps
+     - clk 339.5 ps, cfg_clk 70.7 ps, tck 110.6 ps
      - top sign-off
    * - mean clock arrival at the registers (insertion delay), FF
      -
-     - clk 215.6 ps, cfg_clk 43.6 ps, tck 68.8 ps
+     - clk 215.5 ps, cfg_clk 43.6 ps, tck 68.1 ps
      - top sign-off
    * - port registers against the mean clock arrival, clk at SS
      - 62.5 ps
-     - 46.4 ps
+     - 46.9 ps
      - top sign-off
    * - TAP inputs' first cells from their pins
      - 5 um
@@ -627,7 +625,7 @@ run that made it. Release 1.2's figures are in ``runs/2026-12-21-release-1.2.rst
      - views
    * - static IR drop of VDD at the top, at 1.25 times the peak window (estimate)
      - 2.0%
-     - 1.07% (7.46 mV) at a clock buffer (``clkbuf_3_2_0_clk``)
+     - 1.07% (7.47 mV) at a clock buffer (``clkbuf_3_2_0_clk``)
      - top sign-off
    * - static IR drop of VDD_RA at the top (estimate)
      - 2.0%
@@ -680,14 +678,14 @@ run that made it. Release 1.2's figures are in ``runs/2026-12-21-release-1.2.rst
      - top sign-off, partition sign-off
    * - LVS, metal traced to pins
      - clean
-     - 0 shorts, 0 of 9,624 nets open at the top, 0 of 76,192 in the partition
+     - 0 shorts, 0 of 9,625 nets open at the top, 0 of 76,192 in the partition
      - top sign-off, partition sign-off
 
 What was not checked
 --------------------
 
-Release 1.2 ends in SIGNOFF PASS at both levels, under ``--release`` too, with an empty ``signoff/pending``. The new
-layout's top fails [[rebuilt]] (see Results). What those runs and the project's own checks do not cover:
+Release 1.3 ends in SIGNOFF PASS at both levels, under ``--release`` too, with an empty ``signoff/pending``. What those
+runs and the project's own checks do not cover:
 
 * LVS. The kit has no LVS deck. The GDS's metal and vias were traced to the cells' pins, and no device was extracted.
   At the top the partition was traced to its pins, and its own run traced its inside.
@@ -701,7 +699,7 @@ layout's top fails [[rebuilt]] (see Results). What those runs and the project's 
   clk and cfg_clk at one edge are not timed.
 * The timing models hold their ports' wires as lumped capacitance. Release 1.2's ``tck`` port net ran 87 um to its
   first clock buffer (8.3 to 8.6 fF), and its RC delay moved the TAP ports up to 7.6 ps away from sign-off at SS. In
-  this layout every TAP port net is a short stub (``tck`` 0.12 fF, ``tms``, ``tdi`` and ``trst_n`` 0.11 fF, ``tdo``
-  0.42 fF in the final SPEF), and the models read within 1.4 ps of sign-off at the TAP (see Results). A port net that
+  this layout every TAP port net is a short stub (``tck`` 0.124 fF, ``tms`` and ``trst_n`` 0.115 fF, ``tdi`` 0.106 fF,
+  ``tdo`` 0.420 fF in the final SPEF), and the models read within 1.4 ps of sign-off at the TAP (see Results). A port net that
   grows in a later layout brings the miss back; the ``tap_inputs`` and ``tap_cells`` checks of ``make final-checks``
   fail on a TAP input's first cell more than 5 um from its pin or a TAP cell more than 40 um from the TAP's pins.

@@ -2,10 +2,12 @@ Release 1.3 runs
 ================
 
 Release 1.3 is to hand over the top with the TAP beside its pins and the capture mode at both levels
-(``runs/2026-12-22-tap-and-capture.rst``), on the partition of release 1.2. This record gives the two ``make signoff``
-runs from an empty ``build/``, the partition's release runs, ``make views-check`` and the margins against release 1.2.
-**Release 1.3 is not signed off**: the top fails [[rebuilt]] in both runs, because two builds of the top from an
-empty ``build/`` do not give the same routed layout. No ``release-1.3`` tag was set.
+(``runs/2026-12-22-tap-and-capture.rst``), on the partition of release 1.2. This record gives the three ``make signoff``
+runs from an empty ``build/``, the change that made the top's build repeat, the release runs, ``make views-check`` and
+the margins against release 1.2. The first two runs failed the top's [[rebuilt]], because two builds of the top from an
+empty ``build/`` did not give the same routed layout. With the top's cell ECO moved to the fill step and the models'
+timing groups sorted, the third run, at 055a516, ended in SIGNOFF PASS at both levels, and ``release-1.3`` was set
+after the release runs below.
 
 First make signoff, at 3ae3316
 ------------------------------
@@ -89,6 +91,103 @@ within 0.1 ps (below), but the models do not meet [[rebuilt]]'s 0.5 ps or 1%. Th
 in the written models also changed from build to build (clk first in the working build's models, tck first in the
 first run's, clk first in the second's), which [[rebuilt]] reads as a difference on its own; why was not found.
 
+The cell ECO in the fill step
+-----------------------------
+
+4134394 moves the top's cell ECO out of the detailed route step into the start of the fill step
+(``flow/hornby_bira/pre_fillcell.tcl``, the ``PRE_FILLCELL_TCL`` hook), where it starts from ``5_2_route.odb`` as the
+step reads it from its file, before any of the router's threads have run in that session. The partition keeps its ECO
+inside its route step, since its builds repeat.
+
+Read from a working build (both levels built from an empty ``build/`` at 4134394, and the top's fill step run again
+with the script of each fix below), and from a copy of its routed database:
+
+* The first try stopped in the ECO's ``repair_design``:
+  ``[ERROR RSZ-0074] Failed to build tree from global routes for pin 'u_ring_out/_3512_/Y' and net 'u_ring_out/_1331_'
+  at grid (18525, 65265): found route to 1 pins, expected 2``. The net's three pins and three guides are in the
+  routed database.
+* ``global_route`` on the routed database, in a test session: ``Total wirelength: 0 um``, ``Routed nets: 0``. The global
+  router leaves every net that has wires alone. With the global route step's guides read back by ``read_guides`` from
+  ``route.guide``, ``repair_design`` stopped with RSZ-0074 again, on ``u_tap_clk/net988`` (route to 3 of 42 pins).
+* 8724d54 destroys the wires of every signal net (9,574) before the global router starts, so that it starts from the
+  global route step's guides as it does in the route step, and the router then routes the whole block again from the
+  edited placement. The ECO then ran through: worst setup 96.7 ps before, 101.7 ps after the setup swaps and sizing;
+  39 hold buffers, worst hold 4.2 ps to 12.0 ps; 5 slew misses to 0 after ``repair_design``; 51 instances new or
+  changed. The router ended with 0 violations and 65,822 um of wire, and the fill step took 454 s at 8 threads.
+* The fill step ran twice on one routed database, once in the working build and once in a copy, side by side: the two
+  ``5_3_eco_cells_placed.odb`` and the two ``5_3_fillcell.odb`` are the same bytes (``cmp``).
+
+588217d sorts the timing groups of each pin in the written models by related pin, timing type and text
+(``flow/views/sort_timing.py``), so that ``trst_n``'s groups against clk and tck keep one order. ``make views-abstract``
+on the working build wrote the sixteen models that 055a516 commits; the LEF is unchanged.
+
+Third make signoff, at 055a516
+------------------------------
+
+Run: ``make signoff SIGNOFF_FLAGS=--record`` at 055a516, in a fresh clone with an empty ``build/`` and the locked
+limits beside it, from 22:42 to 01:11 (8,941 s). The sign-off runs of the working build, at 055a516, ran beside it
+until 23:37, and the partition's release run from 00:54.
+
+.. code-block:: text
+
+   PASS ra-final 6364 s
+   PASS top-final 1518 s
+   PASS signoff-ra 1175 s
+   PASS signoff-top 1059 s
+   PASS flat-timing 195 s
+   PASS final-checks 594 s
+
+.. code-block:: text
+
+   SIGNOFF PASS bira_ra: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+   SIGNOFF PASS hornby_bira: 30 passed; not applicable: frozen, antenna, faults, record
+
+[[rebuilt]] passed at the top: the LEF equals the committed one, and 0 entries differ in each of the sixteen models.
+``--record`` left the partition's rows of ``runs/signoff.csv`` as they were and changed five of the top's (cell area
+1191.84 um2, hold 0.010085 ns, power 82.516 mW, setup 0.101076 ns, wire 65,822.5 um); ff06515 commits them.
+
+The build repeats the working build, whose fill step ran the script of 8724d54 (``cmp``): the partition's synthesis netlist, final DEF and final
+netlist, and the top's synthesis netlist, ``3_place.def``, ``4_cts.odb``, ``5_1_grt.odb``, ``5_2_route.odb``,
+``5_3_eco_cells_placed.odb``, ``5_3_fillcell.odb``, ``6_final.odb``, ``6_final.def`` and ``6_final.v`` are the same
+bytes; both levels' final SPEF differ only in their date lines. The top's final GDS has the same size and differs in
+the date fields of its library and 251 structure headers only. ``make flat-timing`` printed the same table on both
+builds, and ``make views-check`` the same 140 lines.
+
+Figures of the third run
+------------------------
+
+``bira_ra``: every figure equals the second run's below.
+
+``hornby_bira``:
+
+.. code-block:: text
+
+   setup/func/SS       0.10108 ns, in_valid[7] to u_ra/in_valid[7]; ra_off the same
+   hold/func/FF        0.010085 ns, u_ring_out/g_ring[3].solution[9]$_DFFE_PP_/QN to u_ring_out/g_ring[6].update_flop$_SDFF_PN0_/SI; every mode the same
+   hold/func/SS        0.037479 ns
+   setup/capture/SS    4.9735 ns, cfg_addr[7] to u_cfg/bridge_wdata[23]$_DFFE_PP_/D (shift the same)
+   output_setup/capture/SS  1.775 ns, u_tap/tdo$_DFF_NN0_/QN to tdo (shift the same)
+   drop/VDD            1.0669 %, drop/VSS 1.9313 %, drop/VDD_RA 0.33729 % (at most 2)
+   port_skew/func/SS/clk  0.046852 ns, 0 of 152 port registers over
+   power total         82.52 mW at TT
+   wire                65,822.5 um
+
+``make flat-timing`` (ps, setup/hold):
+
+.. code-block:: text
+
+   mode    corner     setup   hold  registers   into u_ra    out of u_ra   inside u_ra
+   func    slow       27.9    23.0  11018/0     54.5/60.3    137.0/79.1    27.9/23.0
+   func    fast      222.2     8.4  11018/0    222.2/17.8    253.8/14.2   549.3/8.4
+   shift   slow     1775.0    23.0  11018/0   5634.7/67.2   5681.6/79.1  8777.9/23.0
+   shift   fast     1869.2     8.4  11018/0   5802.9/25.4   5816.0/14.2  9299.3/8.4
+   capture slow     1775.0    23.0  11018/0   5634.7/67.2   5681.6/79.1  8777.9/23.0
+   capture fast     1869.2     8.4  11018/0   5802.9/25.4   5816.0/14.2  9299.3/8.4
+
+``make final-checks`` PASS: utilization 51.0%, SLVT 19.9% (16,444 of 82,451 cells), ``tap_inputs`` ``tck`` 1.2 um,
+``tms``, ``tdi`` and ``trst_n`` 1.3 um, ``tap_cells`` 771 cells within 36.8 um; isolation, UPF, four-state and scan
+shift passed.
+
 Figures of the second run
 -------------------------
 
@@ -133,8 +232,8 @@ Figures of the second run
 ``tck`` 1.2 um, ``tms``, ``tdi`` and ``trst_n`` 1.3 um, ``tap_cells`` 771 cells within 36.8 um; isolation, UPF,
 four-state and scan shift passed.
 
-Partition release runs
-----------------------
+Release runs
+------------
 
 ``signoff run signoff/bira_ra.toml -j 3 --release``, each with its own ``--out``:
 
@@ -142,36 +241,40 @@ Partition release runs
   passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults``.
 * in a clone at 79960c2 on the databases of the second, from 18:29 to 19:10: ``SIGNOFF PASS bira_ra:
   28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults``.
+* in a clone at 055a516 on the databases of the third, from 00:54 to 01:41 (the partition's rows of
+  ``runs/signoff.csv`` are the same at 055a516 and ff06515): ``SIGNOFF PASS bira_ra: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults``.
 
-No release run of the top was made, since its [[rebuilt]] fails.
+No release run of the top was made on the first two layouts, since their [[rebuilt]] failed. On the third,
+``signoff run signoff/hornby_bira.toml -j 6 --release`` in a clone at ff06515, which holds that run's figures in
+``runs/signoff.csv``, from 01:11 to 01:28: ``SIGNOFF PASS hornby_bira: 31 passed; not applicable: frozen, antenna, faults``. ``release-1.3`` is set at ff06515.
 
 Timing models
 -------------
 
 ``make views-check`` compares the models that a build writes with the top's sign-off timing of the same build. On
-each of the two builds: PASS, 140 of 140 comparisons (104 of the other modes and 36 of capture), every one within
-3.4 ps (``in_ready[0]`` output hold at SS). The TAP reads within 1.4 ps at every mode and corner (``tdo`` output hold at
-SS), where release 1.2 failed 12 comparisons on it by up to 7.6 ps. The TAP's port nets in the final SPEF: ``tck``
-0.12 fF, ``tms``, ``tdi`` and ``trst_n`` 0.11 fF, ``tdo`` 0.42 fF, against 8.3 fF for ``tck`` and 8.1 fF for ``tdi``
-in release 1.2.
+each of the first two builds, and on the third: PASS, 140 of 140 comparisons (104 of the other modes and 36 of
+capture), every one within 3.4 ps (on the third, ``in_ready[0]`` and ``ring_data[5]`` output hold at SS). The TAP reads
+within 1.4 ps at every mode and corner (``tdo`` output hold at SS), where release 1.2 failed 12 comparisons on it by up
+to 7.6 ps. The TAP's port nets in the third run's final SPEF: ``tck`` 0.124 fF, ``tms`` and ``trst_n`` 0.115 fF,
+``tdi`` 0.106 fF, ``tdo`` 0.420 fF, against 8.3 fF for ``tck`` and 8.1 fF for ``tdi`` in release 1.2.
 
 Margins
 -------
 
-Release 1.2 against the second run of the new layout:
+Release 1.2 against the third run, which release 1.3 hands over:
 
 .. list-table::
    :header-rows: 1
 
    * - Margin
      - Release 1.2
-     - New layout
+     - Release 1.3
    * - top VSS static IR at the image SRAM (limit 2.0%)
      - 1.93%
      - 1.93%
    * - top hold at FF
      - +9.5 ps
-     - +10.3 ps
+     - +10.1 ps
    * - top setup at SS
      - +98.2 ps
      - +101.1 ps
@@ -186,14 +289,15 @@ Release 1.2 against the second run of the new layout:
      - 62.2 ps
    * - top port skew, clk at SS (limit 62.5 ps)
      - 50.0 ps
-     - 46.4 ps
+     - 46.9 ps
 
-The top's wire grows from 54,426 um to 65,843 um, because the TAP now sits at its pins and reaches the image access
+The top's wire grows from 54,426 um to 65,823 um, because the TAP now sits at its pins and reaches the image access
 logic 100 um south through the image word and address.
 
 Open
 ----
 
-* The top's route step does not repeat from an empty ``build/``, so [[rebuilt]] fails and release 1.3 is not signed
-  off. The next step is to find the call in the route step's ECO that gives another figure on the same database, and
-  to make the models' group order fixed, then to build, commit the models and run ``make signoff`` again.
+* Which call of the in-route ECO gave another figure on the same database was not found; the top no longer runs its
+  ECO there. The partition still does, and its builds repeat.
+* The top's fill step now routes the whole block again from the edited placement (454 s at 8 threads in the working
+  build), where the in-route ECO routed only the changed nets.

@@ -358,3 +358,23 @@ macros.
      - router 0; deck clean
      - bira_ra SIGNOFF PASS, 28 passed under --release; top SIGNOFF FAIL on rebuilt only (top route does not repeat); flat timing and final checks PASS
      - 2026-12-22-release-1.3.rst
+   * - working build at 4134394 with the top's cell ECO in the fill step; its fill step again with the script of 8724d54
+     - top
+     - route
+     - +101.1 (sign-off at 055a516)
+     - 0
+     - +10.1 (sign-off at 055a516)
+     - 0
+     - router 0
+     - RSZ-0074 in the ECO's repair_design until every net's wires are destroyed first; two fill steps on one routed database the same bytes; SIGNOFF PASS at both levels on its databases
+     - 2026-12-22-release-1.3.rst
+   * - make signoff from an empty build/ at 055a516, with the working build's models; release runs at ff06515
+     - both
+     - sign-off
+     - bira_ra +13.8, top +101.1
+     - 0
+     - bira_ra +8.4, top +10.1
+     - 0
+     - router 0; deck clean
+     - every step PASS; SIGNOFF PASS at both levels, the top's rebuilt included; the top repeats the working build byte for byte; --release SIGNOFF PASS, bira_ra 28 passed, top 31 passed; views-check 140 of 140
+     - 2026-12-22-release-1.3.rst

@@ -6,7 +6,7 @@ repair for every memory, compresses the solutions into a fuse image, and at boot
 repair rings. It is built in ASAP7 for 800 MHz at SS (0.63 V, 100 C) as two levels: the switched analysis partition
 `bira_ra` on VDD_RA and the always-on top `hornby_bira` on VDD, with 11 SRAM macros.
 
-![Routed top level](doc/images/hornby_bira_routed.png)
+![Routed top level of release 1.3, from `make signoff` at 055a516](doc/images/hornby_bira_routed.png)
 
 The routed partition is in [doc/images/bira_ra_routed.png](doc/images/bira_ra_routed.png).
 
@@ -20,24 +20,39 @@ The RTL was frozen at commit 70d0ff9, with three allocation engines. Two changes
 reason in the specification's section on RTL freeze: the TAP no longer clears the image access from `trst_n`
 (review case D6), and the dispatcher's idle assertion starts at the first reset.
 
-Commits from b3a175d on build a new top layout, with the TAP beside its pins and a capture mode at both levels
-(`runs/2026-12-22-tap-and-capture.rst`), on the partition of release 1.2. It is **not signed off**, and no
-`release-1.3` tag is set: two runs of `make signoff SIGNOFF_FLAGS=--record` from an empty `build/`, at 3ae3316 and at
-79960c2, each passed every step but the top's sign-off run, which failed only [[rebuilt]]. The top's route step does
-not repeat from an empty `build/` (its cell ECO parts from one run to the next on the same routed database), so the
-committed models never match the next build's (`runs/2026-12-22-release-1.3.rst`). Release 1.2 stays the signed-off
-hand-over: the layout that `make signoff SIGNOFF_FLAGS=--record` built at eedc4e0, from an empty `build/`
-(`runs/2026-12-22-make-signoff.rst`), and `signoff run --release` at both levels. Release 1.1 is also signed off.
+Release 1.3 (tag `release-1.3`, commit ff06515) hands over a new top layout, with the TAP beside its pins and a capture
+mode at both levels (`runs/2026-12-22-tap-and-capture.rst`), on the partition of release 1.2. The top's cell ECO now
+runs at the start of the fill step, so that two builds of the top give the same layout, and the models' timing groups
+are written in a fixed order (`runs/2026-12-22-release-1.3.rst`). Release 1.2 and release 1.1 are also signed off.
 
-### New layout
+### Release 1.3
 
-`make signoff SIGNOFF_FLAGS=--record` at 79960c2, from an empty `build/` (`runs/2026-12-22-release-1.3.rst`):
+`make signoff SIGNOFF_FLAGS=--record` at 055a516, from an empty `build/` (`runs/2026-12-22-release-1.3.rst`):
 
-* `bira_ra` **SIGNOFF PASS**: 27 passed; under `--release` on the same databases, 28 passed. The partition repeats
-  release 1.2's layout.
-* `hornby_bira` **SIGNOFF FAIL**: 29 passed; failed only rebuilt, whose models 79960c2 took from the first run.
+* `bira_ra` **SIGNOFF PASS**: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record.
+* `hornby_bira` **SIGNOFF PASS**: 30 passed, [[rebuilt]] included; not applicable: frozen, antenna, faults, record.
 * `make flat-timing` PASS (11,018 of 11,018 registers clocked in every mode) and `make final-checks` PASS.
-* `make views-check` PASS on each build: 140 of 140 comparisons within 5 ps, the TAP within 1.4 ps.
+
+The build repeats a working build of the same flow byte for byte, from the synthesis netlists to the final databases,
+DEF and netlists; the final GDS differs only in its date fields.
+ff06515 commits the figures that `--record` wrote. On the same databases, with the configuration, empty pending list
+and committed views of ff06515 (the partition's run at 055a516, whose rows of `runs/signoff.csv` are the same):
+
+* `signoff run --release`: `bira_ra` **SIGNOFF PASS**, 28 passed; not applicable: frozen, antenna, rebuilt, levels,
+  goals, faults. `hornby_bira` **SIGNOFF PASS**, 31 passed; not applicable: frozen, antenna, faults.
+* `make views-check` PASS: 140 of 140 comparisons within 3.4 ps, at every port group, mode and corner; the TAP
+  within 1.4 ps.
+
+Open at release 1.3, each with its record in `runs/2026-12-22-release-1.3.rst`:
+
+* Which call of the partition-style ECO inside the route step parted between two builds of the top was not found; the
+  top no longer runs its ECO there. The partition still does, and its builds repeat.
+* The top's fill step routes the whole block again after its ECO (454 s at 8 threads), where the ECO inside the route
+  step rerouted only the changed nets.
+* The capture slacks at both levels equal the shift slacks; that they come from the same paths was read from the
+  reports, not proven.
+* `duplicates` lists one pair: `flow/hornby_bira/pre_fillcell.tcl` and `flow/bira_ra/post_detail_route.tcl` set the
+  same ECO settings with each level's values. Left as two files.
 
 ### Layout of release 1.2
 
@@ -88,9 +103,9 @@ Verdicts of the whole runs (`signoff run --record`), with the sign-off configura
   before that run had ended; the second ran alone after it, and `--record` replaced the first run's figures in
   `runs/signoff.csv`.
 
-The figures in the table below come from the runs of the new layout, which is not signed off (`make signoff` at
-79960c2 from an empty `build/`, `runs/2026-12-22-release-1.3.rst`), unless the row names another run. Release 1.2's
-signed-off figures are in `runs/2026-12-21-release-1.2.rst`.
+The figures in the table below come from the runs of release 1.3 (`make signoff` at 055a516 from an empty `build/`,
+`runs/2026-12-22-release-1.3.rst`), unless the row names another run. Release 1.2's signed-off figures are in
+`runs/2026-12-21-release-1.2.rst`.
 
 ### Release 1.0
 
@@ -124,12 +139,12 @@ static IR 0.56% on VDD_RA; the top's levels check; flat timing on the partition'
 | outline | about 1.5:1 at 53% | 273.834 x 183.33 um (50,202 um2, 1.49:1); 51.0% of the top's core with the partition's contents counted (50 to 56% allowed) | `make final-checks` |
 | setup, bira_ra | no negative slack | +13.8 ps at SS | whole run, bira_ra |
 | hold, bira_ra | no negative slack | +8.4 ps at FF, +23.0 ps at SS | whole run, bira_ra |
-| setup and hold, hornby_bira | no negative slack | setup +101.1 ps at SS (func and ra_off); hold +10.3 ps at FF (every mode) | whole run, hornby_bira |
-| shift and capture, hornby_bira | no negative slack | setup +4.98 ns at SS at the registers, +1.77 ns at `tdo`; hold +10.3 ps at FF, +38.6 ps at SS | whole run, hornby_bira |
+| setup and hold, hornby_bira | no negative slack | setup +101.1 ps at SS (func and ra_off); hold +10.1 ps at FF (every mode) | whole run, hornby_bira |
+| shift and capture, hornby_bira | no negative slack | setup +4.97 ns at SS at the registers, +1.78 ns at `tdo`; hold +10.1 ps at FF, +37.5 ps at SS | whole run, hornby_bira |
 | shift and capture, bira_ra | no negative slack | setup +5.67 ns at SS; hold +8.4 ps at FF, +23.0 ps at SS | whole run, bira_ra |
-| flat timing across both levels, func and ra_off | no negative slack | setup +27.9 ps at SS; hold +8.4 ps at FF; inside `u_ra` hold +8.4 ps at FF; across the boundary hold +17.8 ps into and +12.9 ps out of `u_ra` | `make flat-timing` |
-| flat timing, shift and capture | no negative slack, every register clocked | setup +1774.2 ps at SS; hold +8.4 ps at FF, +23.0 ps at SS; 11,018 of 11,018 registers clocked in every mode and corner | `make flat-timing` |
-| ports against the mean clock arrival | 62.5 ps | bira_ra 62.2 ps at SS (`g_ingress[4]`, 0 of 1,974 over); hornby_bira 46.4 ps at SS (0 of 152 over) | whole runs, clocks |
+| flat timing across both levels, func and ra_off | no negative slack | setup +27.9 ps at SS; hold +8.4 ps at FF; inside `u_ra` hold +8.4 ps at FF; across the boundary hold +17.8 ps into and +14.2 ps out of `u_ra` | `make flat-timing` |
+| flat timing, shift and capture | no negative slack, every register clocked | setup +1775.0 ps at SS; hold +8.4 ps at FF, +23.0 ps at SS; 11,018 of 11,018 registers clocked in every mode and corner | `make flat-timing` |
+| ports against the mean clock arrival | 62.5 ps | bira_ra 62.2 ps at SS (`g_ingress[4]`, 0 of 1,974 over); hornby_bira 46.9 ps at SS (0 of 152 over) | whole runs, clocks |
 | rtl proof of the partition | every register | 6 of 6 items, 9,633 registers | whole run, bira_ra |
 | static IR drop at 1.25 x peak (estimate) | bira_ra 0.4%, top 2.0% | bira_ra VDD_RA 0.39%, VSS 0.38%; hornby_bira VDD 1.07%, VDD_RA 0.34%, VSS 1.93% | whole runs |
 | power in the peak window (estimate) | stated | bira_ra 75.6 mW; top 82.5 mW with the partition counted | whole runs |
@@ -137,11 +152,11 @@ static IR 0.56% on VDD_RA; the top's levels check; flat timing on the partition'
 | unclamped crossings, isolation, UPF | none | 0 of 166; UPF strategies match the clamps | `make final-checks` |
 | four-state simulation with VDD_RA off | no unknown | none | `make final-checks` |
 | scan shift through every chain | every chain | every chain on the final netlists, and a cut chain fails | `make final-checks` |
-| SLVT share | at most 35% | 19.9% over both levels (16,444 of 82,450 cells), 20.0% in bira_ra | `make final-checks` |
+| SLVT share | at most 35% | 19.9% over both levels (16,444 of 82,451 cells), 20.0% in bira_ra | `make final-checks` |
 | TAP beside its pins | first cell within 5 um, every TAP cell within 40 um | `tck` 1.2 um (root buffer), `tms`, `tdi`, `trst_n` 1.3 um; 771 cells within 36.8 um | `make final-checks` |
-| DRC, LVS, router | clean | bira_ra deck clean (258 rules), LVS traced clean, 0 router violations; top deck clean on 107 of 532 windows, LVS traced clean (0 of 9,624 nets open), 0 router violations (bira_ra: deck on 87 of 432 windows) | whole runs |
-| timing models of the top against sign-off | within 5 ps | on each of the two builds, 140 of 140 comparisons pass: within 3.4 ps at every port group, mode (func, ra_off, shift, capture) and corner, the TAP within 1.4 ps (release 1.2: 12 of 104 failed on the TAP at SS, up to 7.6 ps) | `make views-check` after each `make signoff` |
-| committed models against the build ([[rebuilt]]) | 0.5 ps or 1% | **fails**: 27 to 42 entries differ in each model, up to 17.9 ps (`fuse_valid` setup at FF), because the top's route does not repeat (open) | whole run, hornby_bira |
+| DRC, LVS, router | clean | bira_ra deck clean (258 rules), LVS traced clean, 0 router violations; top deck clean on 107 of 532 windows, LVS traced clean (0 of 9,625 nets open), 0 router violations (bira_ra: deck on 87 of 432 windows) | whole runs |
+| timing models of the top against sign-off | within 5 ps | 140 of 140 comparisons pass: within 3.4 ps at every port group, mode (func, ra_off, shift, capture) and corner, the TAP within 1.4 ps (release 1.2: 12 of 104 failed on the TAP at SS, up to 7.6 ps) | `make views-check` after `make signoff` |
+| committed models against the build ([[rebuilt]]) | 0.5 ps or 1% | LEF equal, 0 entries differ in each of the 16 models (the runs at 3ae3316 and 79960c2 failed, up to 17.9 ps) | whole run, hornby_bira |
 
 ## Layout of the repository
 
@@ -188,3 +203,4 @@ Other targets:
 | `make final-checks` | floorplan and Vt, TAP placement, isolation, UPF, four-state and scan shift checks on the final results |
 | `make views-port-net` | times one port's path on the routed top as sign-off does and as the models are written (default `tck` to `tdo`) |
 | `make views` | hand-off views in `build/views/` from the final databases: merged GDS, LEF, netlists, SPEF, SDC, UPF, a Liberty model for each mode (func, ra_off, shift, capture) at SS and FF, IR maps from the sign-off runs and the isolation checks; `make views-update` copies the LEF and models to `views/hornby_bira/`, and `make views-check` compares the models with the top's sign-off timing |
+| `make views-abstract` | only the LEF and the models in `build/views/`, which a whole sign-off run of the top compares with the committed ones ([[rebuilt]]); `make signoff-top` builds them first |
