@@ -27,7 +27,7 @@ VIEWS_FILES = $(VIEWS_DIR)/hornby_bira.gds $(VIEWS_DIR)/hornby_bira.lef $(VIEWS_
   $(foreach mode,$(VIEWS_MODES),$(VIEWS_DIR)/sdc/hornby_bira_$(mode).sdc) $(VIEWS_DIR)/upf/hornby_bira.upf \
   $(VIEWS_DIR)/ir/summary.txt $(VIEWS_DIR)/isolation/netcheck.log
 
-VIEWS_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile WORK_HOME=$(CURDIR)/$(VIEWS_DIR)/work \
+VIEWS_ORFS = $(MAKE) --no-print-directory -j1 -f $(FLOW_HOME)/Makefile WORK_HOME=$(CURDIR)/$(VIEWS_DIR)/work \
   NUM_CORES=1 VIEWS_DIR=$(CURDIR)/$(VIEWS_DIR) TOP_RA_VIEWS=$(TOP_RA_VIEWS)
 VIEWS_TOP_ORFS = $(VIEWS_ORFS) DESIGN_CONFIG=$(CURDIR)/flow/hornby_bira/config.mk
 VIEWS_RA_ORFS = $(VIEWS_ORFS) DESIGN_CONFIG=$(CURDIR)/flow/bira_ra/config.mk

@@ -8,7 +8,11 @@ RA_VARIANT ?= base
 RA_THREADS ?= 12
 RA_RESULTS = $(RA_WORK)/results/asap7/bira_ra/$(RA_VARIANT)
 RA_REPORTS = $(RA_WORK)/reports/asap7/bira_ra/$(RA_VARIANT)
-RA_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+# The flow's Makefile runs one step at a time (-j1): its synthesis rule names
+# 1_2_yosys.v and 1_2_yosys.sdc as two targets of one recipe, and under make -j
+# (make test) two synthesis runs of one level then wrote the same mem.json
+# together, and one read it cut short.
+RA_ORFS = $(MAKE) --no-print-directory -j1 -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(RA_ROOT)/flow/bira_ra/config.mk WORK_HOME=$(RA_WORK) FLOW_VARIANT=$(RA_VARIANT) \
   NUM_CORES=$(RA_THREADS)
 RA_SDC_FILE = $(if $(RA_SDC),$(RA_SDC),$(RA_ROOT)/flow/bira_ra/bira_ra_flow.sdc)

@@ -6,7 +6,11 @@ TOP_VARIANT ?= base
 TOP_THREADS ?= 8
 TOP_RESULTS = $(TOP_WORK)/results/asap7/hornby_bira/$(TOP_VARIANT)
 TOP_REPORTS = $(TOP_WORK)/reports/asap7/hornby_bira/$(TOP_VARIANT)
-TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+# The flow's Makefile runs one step at a time (-j1): its synthesis rule names
+# 1_2_yosys.v and 1_2_yosys.sdc as two targets of one recipe, and under make -j
+# (make test) two synthesis runs of one level then wrote the same mem.json
+# together, and one read it cut short.
+TOP_ORFS = $(MAKE) --no-print-directory -j1 -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(TOP_ROOT)/flow/hornby_bira/config.mk WORK_HOME=$(TOP_WORK) \
   FLOW_VARIANT=$(TOP_VARIANT) NUM_CORES=$(TOP_THREADS)
 
@@ -15,7 +19,7 @@ TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 TOP_RA_VIEWS ?= $(TOP_WORK)/ra_views
 TOP_RA_RESULTS ?= $(TOP_ROOT)/build/bira_ra/results/asap7/bira_ra/base
 TOP_RA_SOURCE ?= $(firstword $(wildcard $(addprefix $(TOP_RA_RESULTS)/,6_final.odb 3_place.odb 3_3_place_gp.odb 2_floorplan.odb)))
-TOP_RA_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+TOP_RA_ORFS = $(MAKE) --no-print-directory -j1 -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(TOP_ROOT)/flow/bira_ra/config.mk WORK_HOME=$(TOP_WORK)/ra_views_work NUM_CORES=$(TOP_THREADS) \
   RA_VIEW_SOURCE=$(TOP_RA_SOURCE) RA_VIEW_SDC=$(TOP_ROOT)/constraints/bira_ra_func.sdc \
   TOP_RA_VIEWS=$(TOP_RA_VIEWS) RUN_SCRIPT=$(TOP_ROOT)/flow/hornby_bira/ra_views.tcl
