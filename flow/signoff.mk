@@ -5,10 +5,16 @@ FINAL_RA_RESULTS ?= build/bira_ra/results/asap7/bira_ra/base
 FINAL_TOP_RESULTS ?= build/hornby_bira/results/asap7/hornby_bira/base
 FINAL_RA_DB ?= $(FINAL_RA_RESULTS)/6_final.odb
 FINAL_RA_NETLIST ?= $(FINAL_RA_RESULTS)/6_final.v
+FINAL_RA_SDC ?= $(FINAL_RA_RESULTS)/6_final.sdc
+FINAL_RA_SPEF ?= $(FINAL_RA_RESULTS)/6_final.spef
 FINAL_TOP_DB ?= $(FINAL_TOP_RESULTS)/6_final.odb
 FINAL_TOP_NETLIST ?= $(FINAL_TOP_RESULTS)/6_final.v
 
-FINAL_CHECKS = final-floorplan-ra final-floorplan-top final-isolation final-upf final-fourstate final-scan
+FINAL_CHECKS = final-floorplan-ra final-floorplan-top final-isolation final-upf final-fourstate final-scan \
+  final-hold-cells
+
+# The specification's bound on the partition's hold cells
+HOLD_CELL_LIMIT ?= 4464
 
 # Each step runs in a make of its own, so that the top takes its partition
 # views from the database that ra-final has just written. One make would
@@ -155,3 +161,22 @@ final-scan:
 	set -o pipefail; $(FINAL_NETCHECK) scan | tee $(FINAL_WORK)/scan.log
 	@$(call confirm,scan.log,$(NETCHECK_PASS))
 
+# Partition power by group, in the workload window of the partition's sign-off run
+FINAL_RA_SIGNOFF ?= build/signoff/bira_ra
+
+.PHONY: ra-power-groups
+ra-power-groups:
+	@$(call require,$(FINAL_RA_DB) $(FINAL_RA_SPEF) $(FINAL_RA_SIGNOFF)/report.json)
+	set -o pipefail; POWER_DB=$(FINAL_RA_DB) POWER_SPEF=$(FINAL_RA_SPEF) POWER_SIGNOFF=$(FINAL_RA_SIGNOFF) \
+	  POWER_CONFIG=signoff/bira_ra.toml POWER_CLOCK=clk \
+	  openroad -no_splash -no_init -threads 2 -exit scripts/power_groups.tcl 2>&1 \
+	  | grep --line-buffered -v 'STA-1212' | tee $(FINAL_WORK)/power_groups.log
+	@$(call confirm,power_groups.log,^power_groups: PASS)
+
+# Hold cells that repair and the ECO inserted in the partition, by class
+final-hold-cells:
+	@$(call require,$(FINAL_RA_DB) $(FINAL_RA_SDC) $(FINAL_RA_SPEF))
+	set -o pipefail; HOLD_DB=$(FINAL_RA_DB) HOLD_SDC=$(FINAL_RA_SDC) HOLD_SPEF=$(FINAL_RA_SPEF) \
+	  HOLD_CELL_LIMIT=$(HOLD_CELL_LIMIT) openroad -exit -no_init -no_splash -threads 1 scripts/count_hold_cells.tcl \
+	  | tee $(FINAL_WORK)/hold_cells.log
+	@$(call confirm,hold_cells.log,^count_hold_cells: PASS)
