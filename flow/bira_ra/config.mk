@@ -61,6 +61,11 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL            = $(RA_FLOW_DIR)/pre_cts.tcl
 export POST_CTS_TCL           = $(RA_FLOW_DIR)/post_cts.tcl
 
+# Hold repair after the tree and at global route may use these delay
+# cells, which DONT_USE_CELLS bars everywhere else
+export RA_HOLD_CELLS = $(foreach vt,L R,$(foreach cell,HB1xp67 HB2xp67 HB3xp67 HB4xp67,$(cell)_ASAP7_75t_$(vt)))
+export PRE_GLOBAL_ROUTE_TCL = $(RA_FLOW_DIR)/pre_global_route.tcl
+
 # Cell ECO in the detailed route step, and threshold swaps on the routed
 # database before the final report (see post_detail_route.tcl and eco.tcl)
 export POST_DETAIL_ROUTE_TCL = $(RA_FLOW_DIR)/post_detail_route.tcl

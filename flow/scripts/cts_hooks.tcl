@@ -168,11 +168,16 @@ proc cts_attach_macro_clocks_at_root { buffer_cell { list cts_detached } } {
 }
 
 # Read the flow SDC again with the tree built, then repair and legalize.
-proc cts_repair_after_tree { sdc } {
+# With delay cells given, hold is repaired with them in a pass of its own.
+proc cts_repair_after_tree { sdc { delay_cells {} } } {
   set ::clock_tree_built 1
   read_sdc $sdc
   estimate_parasitics -placement
-  repair_timing_helper
+  if { [llength $delay_cells] > 0 } {
+    cts_repair_hold_with_delay_cells $delay_cells
+  } else {
+    repair_timing_helper
+  }
   detailed_placement
   check_placement -verbose
   global_connect
@@ -230,26 +235,58 @@ proc cts_mean_arrival { corner { pattern "" } } {
   return [expr { $sum / $count }]
 }
 
-# Add buffers ahead of the named buffer until the registers behind it see
-# the clock within the tolerance (s) of the mean over all registers
-proc cts_delay_to_mean { root pattern buffer_cell corner tolerance } {
-  set inst [[ord::get_db_block] findInst $root]
-  lassign [$inst getLocation] x y
-  set count 0
-  while { [set own [cts_mean_arrival $corner $pattern]] < [set all [cts_mean_arrival $corner]] - $tolerance } {
-    puts [format "cts_hooks: %s registers at %.1f ps, all at %.1f ps" $root [expr { $own * 1e12 }] [expr { $all * 1e12 }]]
-    if { $count == 16 } {
+# Add buffers ahead of the named buffer while the registers behind it see
+# the clock earlier than the mean over all registers, less the tolerance
+# (s), at every one of the given corners. The buffers stand evenly along
+# the line from the driver of the buffer's input net to the buffer, so that
+# the added delay is mostly cell delay and tracks the register tree from
+# corner to corner. Stacked at the buffer, they left a long trunk wire whose
+# delay does not scale with the corner.
+proc cts_delay_to_mean { root pattern buffer_cell corners tolerance } {
+  set block [ord::get_db_block]
+  set inst [$block findInst $root]
+  lassign [$inst getLocation] end_x end_y
+  set source ""
+  foreach iterm [[[$inst findITerm A] getNet] getITerms] {
+    if { [$iterm isOutputSignal] } { set source [$iterm getInst] }
+  }
+  if { $source eq "" } {
+    error "cts_hooks: no driver ahead of $root"
+  }
+  lassign [$source getLocation] start_x start_y
+  set chain {}
+  while { 1 } {
+    set early 1
+    set figures {}
+    foreach corner $corners {
+      set own [cts_mean_arrival $corner $pattern]
+      set all [cts_mean_arrival $corner]
+      lappend figures [format "%s %.1f ps against %.1f ps" $corner [expr { $own * 1e12 }] [expr { $all * 1e12 }]]
+      if { $own >= $all - $tolerance } { set early 0 }
+    }
+    puts "cts_hooks: $root registers after [llength $chain] delay buffers: [join $figures {, }]"
+    if { !$early } { break }
+    if { [llength $chain] == 16 } {
       error "cts_hooks: 16 buffers did not bring $root to the mean arrival"
     }
+
+    # Add one at the end of the chain, then space the chain evenly
+    set name ${root}_delay_[llength $chain]
     insert_buffer -buffer_cell $buffer_cell -load_pins [get_pins $root/A] \
-      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
-      -buffer_name ${root}_delay_$count -net_name ${root}_delay_net_$count
-    incr count
+      -location [list [ord::dbu_to_microns $end_x] [ord::dbu_to_microns $end_y]] \
+      -buffer_name $name -net_name ${root}_delay_net_[llength $chain]
+    foreach iterm [[[$inst findITerm A] getNet] getITerms] {
+      if { [$iterm isOutputSignal] } { lappend chain [$iterm getInst] }
+    }
+    set count [llength $chain]
+    for { set index 0 } { $index < $count } { incr index } {
+      set fraction [expr { double($index + 1) / ($count + 1) }]
+      [lindex $chain $index] setLocation \
+        [expr { round($start_x + $fraction * ($end_x - $start_x)) }] \
+        [expr { round($start_y + $fraction * ($end_y - $start_y)) }]
+    }
     estimate_parasitics -placement
   }
-  puts [format "cts_hooks: %d delay buffers ahead of %s, its registers at %.1f ps, all at %.1f ps (%s)" \
-    $count $root [expr { [cts_mean_arrival $corner $pattern] * 1e12 }] \
-    [expr { [cts_mean_arrival $corner] * 1e12 }] $corner]
 }
 
 # Create a clock buffer at (x, y) in dbu whose output drives a new net.
@@ -338,14 +375,17 @@ proc cts_own_tree { pattern source_net buffer_cell name per_leaf fanout } {
   }
   [$root findITerm A] connect [$block findNet $source_net]
 
-  # Remove the old tree's buffers that now drive nothing
+  # Cut the old tree's buffers that now drive nothing off their inputs.
+  # With the design's hierarchy kept, deleting them here crashed the
+  # repairs that follow, so cts_remove_unused_buffers deletes them last.
   set removed 0
   set found 1
   while { $found } {
     set found 0
     foreach inst [$block getInsts] {
+      set input [$inst findITerm A]
       set output [$inst findITerm Y]
-      if { $output eq "NULL" || [$output getNet] eq "NULL" } {
+      if { $input eq "NULL" || [$input getNet] eq "NULL" || $output eq "NULL" || [$output getNet] eq "NULL" } {
         continue
       }
       set net [$output getNet]
@@ -355,49 +395,208 @@ proc cts_own_tree { pattern source_net buffer_cell name per_leaf fanout } {
       if { ![string match BUF* [[$inst getMaster] getName]] && ![string match CKINV* [[$inst getMaster] getName]] } {
         continue
       }
-      odb::dbInst_destroy $inst
-      odb::dbNet_destroy $net
+      $input disconnect
+      lappend ::cts_unused_buffers [$inst getName]
       incr removed
       set found 1
     }
   }
-  puts "cts_hooks: [llength $iterms] clock pins on $name: [llength $leaves] leaves, [llength $middles] middle buffers, $removed old buffers removed"
+  puts "cts_hooks: [llength $iterms] clock pins on $name: [llength $leaves] leaves, [llength $middles] middle buffers, $removed old buffers cut off"
   return ${name}_root
 }
 
-# Move every clock buffer that stands within distance (um) of the left or
-# right side of a macro, in a row that ends there, out to that distance.
-# Rows end in the macro's halo, short of the next M5 strap, so the rails
-# feed a cell at the row's end from one side only; at a clock buffer that
-# held nearly half the partition's drop. The next detailed_placement
-# legalizes the moved buffers. Returns the number moved.
-proc cts_clear_macro_sides { distance } {
+# Put delay buffers ahead of the middle buffers of a tree that
+# cts_own_tree built until every middle's leaves see the clock within the
+# tolerance (s) of the latest middle's at every one of the given corners.
+# The root stands at the middles' centroid, so the middles at the ends of
+# a long row of leaves hang on the longest wires.
+proc cts_balance_middles { name buffer_cell corners tolerance } {
+  set block [ord::get_db_block]
+  set middles {}
+  foreach inst [$block getInsts] {
+    if { [string match ${name}_middle_* [$inst getName]] } { lappend middles $inst }
+  }
+  set added 0
+  for { set round 0 } { $round < 4 } { incr round } {
+    # Arrival at each middle's first leaf input, with timing brought up
+    # to date first
+    sta::worst_slack_cmd max
+    set arrivals {}
+    foreach middle $middles {
+      set leaf_pin ""
+      foreach iterm [[[$middle findITerm Y] getNet] getITerms] {
+        if { [$iterm isInputSignal] } {
+          set leaf_pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+          break
+        }
+      }
+      set times [dict get [::clock_arrival::at_vertex [lindex [$leaf_pin vertices] 0] rise] clk]
+      lappend arrivals [list $middle $times]
+    }
+    foreach corner $corners {
+      set latest($corner) -1.0
+      foreach entry $arrivals {
+        set latest($corner) [expr { max($latest($corner), [dict get [lindex $entry 1] $corner]) }]
+      }
+    }
+
+    # Delay each middle that is early at every corner
+    set count 0
+    foreach entry $arrivals {
+      lassign $entry middle times
+      set early 1
+      foreach corner $corners {
+        if { [dict get $times $corner] >= $latest($corner) - $tolerance } { set early 0 }
+      }
+      if { !$early } { continue }
+      lassign [$middle getLocation] x y
+      insert_buffer -buffer_cell $buffer_cell -load_pins [get_pins [$middle getName]/A] \
+        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+        -buffer_name [$middle getName]_delay_$round -net_name [$middle getName]_delay_net_$round
+      incr count
+    }
+    incr added $count
+    puts "cts_hooks: $name balance round $round, $count middle buffers delayed"
+    if { $count == 0 } { break }
+    estimate_parasitics -placement
+  }
+  puts "cts_hooks: $added delay buffers ahead of the middle buffers of $name"
+}
+
+# Delete the buffers that cts_own_tree cut off, with their output nets
+proc cts_remove_unused_buffers { } {
+  if { ![info exists ::cts_unused_buffers] } {
+    set ::cts_unused_buffers {}
+  }
+  set block [ord::get_db_block]
+  set count 0
+  foreach name $::cts_unused_buffers {
+    set inst [$block findInst $name]
+    set net [[$inst findITerm Y] getNet]
+    odb::dbInst_destroy $inst
+    if { $net ne "NULL" && [llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0 } {
+      odb::dbNet_destroy $net
+    }
+    incr count
+  }
+  set ::cts_unused_buffers {}
+  puts "cts_hooks: $count unused clock buffers deleted"
+}
+
+# Move every clock buffer that stands inside a macro's outline grown by
+# distance (um) on every side out to the nearest edge of that box. Rows end
+# in the macro's halo, short of the next M5 strap, so the rails feed a cell
+# at the row's end from one side only, and at a macro's corner from neither
+# straps nor the macro's own rings; clock buffers there held the
+# partition's worst drop. The next detailed_placement legalizes the moved
+# buffers. Returns the number moved.
+proc cts_clear_macro_boxes { distance } {
   set block [ord::get_db_block]
   set gap [ord::microns_to_dbu $distance]
-  set macros {}
+  set boxes {}
   foreach inst [$block getInsts] {
-    if { [[$inst getMaster] isBlock] } { lappend macros [$inst getBBox] }
+    if { [[$inst getMaster] isBlock] } {
+      set box [$inst getBBox]
+      lappend boxes [list [expr { [$box xMin] - $gap }] [expr { [$box yMin] - $gap }] \
+        [expr { [$box xMax] + $gap }] [expr { [$box yMax] + $gap }]]
+    }
   }
   set moved 0
   foreach inst [$block getInsts] {
     if { ![string match clkbuf_* [$inst getName]] || [$inst isFixed] } { continue }
-    set box [$inst getBBox]
-    foreach macro $macros {
-      if { [$box yMax] <= [$macro yMin] || [$box yMin] >= [$macro yMax] } { continue }
-      lassign [$inst getLocation] x y
-      set width [expr { [$box xMax] - [$box xMin] }]
-      if { [$box xMax] <= [$macro xMin] && [$macro xMin] - [$box xMax] < $gap } {
-        set x [expr { [$macro xMin] - $gap - $width }]
-      } elseif { [$box xMin] >= [$macro xMax] && [$box xMin] - [$macro xMax] < $gap } {
-        set x [expr { [$macro xMax] + $gap }]
-      } else {
+    foreach box $boxes {
+      lassign $box left bottom right top
+      set cell [$inst getBBox]
+      if { [$cell xMax] <= $left || [$cell xMin] >= $right || [$cell yMax] <= $bottom || [$cell yMin] >= $top } {
         continue
       }
+
+      # Take the shortest way out
+      lassign [$inst getLocation] x y
+      set width [expr { [$cell xMax] - [$cell xMin] }]
+      set height [expr { [$cell yMax] - [$cell yMin] }]
+      set moves [list \
+        [list [expr { [$cell xMax] - $left }] [expr { $left - $width }] $y] \
+        [list [expr { $right - [$cell xMin] }] $right $y] \
+        [list [expr { [$cell yMax] - $bottom }] $x [expr { $bottom - $height }]] \
+        [list [expr { $top - [$cell yMin] }] $x $top]]
+      lassign [lindex [lsort -integer -index 0 $moves] 0] shift x y
       $inst setLocation $x $y
       incr moved
-      break
     }
   }
-  puts "cts_hooks: $moved clock buffers moved [format %.1f $distance] um clear of a macro's side"
+  puts "cts_hooks: $moved clock buffers moved [format %.1f $distance] um clear of a macro"
   return $moved
+}
+
+# Move clock cells apart where two of them stand on the same or adjacent
+# rows within distance (um) of each other. Two big clock buffers that share
+# a rail segment drew the partition's worst drop on both supplies, where the
+# tree builder had put a level's buffers at one spot. Each cell in turn
+# takes the nearest place, within reach (um) of where it stands, that keeps
+# clear of the cells placed before it. The next detailed_placement
+# legalizes the moved cells. Returns the number moved.
+proc cts_spread_clock_cells { distance reach } {
+  set block [ord::get_db_block]
+  set gap [ord::microns_to_dbu $distance]
+  set limit [ord::microns_to_dbu $reach]
+  set site [[lindex [$block getRows] 0] getSite]
+  set row_height [$site getHeight]
+  set step [expr { 10 * [$site getWidth] }]
+  set cells {}
+  foreach inst [$block getInsts] {
+    if { [$inst isFixed] } { continue }
+    if { [string match clkbuf_* [$inst getName]] || [string match clkload* [$inst getName]] } {
+      lappend cells [list [$inst getName] $inst]
+    }
+  }
+  set placed [dict create]
+  set moved 0
+  foreach entry [lsort -index 0 $cells] {
+    set inst [lindex $entry 1]
+    lassign [$inst getLocation] x y
+    set row [expr { $y / $row_height }]
+    set near {}
+    foreach other_row [list [expr { $row - 1 }] $row [expr { $row + 1 }]] {
+      if { [dict exists $placed $other_row] } { lappend near {*}[dict get $placed $other_row] }
+    }
+    set box [$inst getBBox]
+    set width [expr { [$box xMax] - [$box xMin] }]
+    set found ""
+    for { set offset 0 } { $offset <= $limit && $found eq "" } { incr offset $step } {
+      foreach shift [lsort -unique [list $offset [expr { -$offset }]]] {
+        set left [expr { $x + $shift }]
+        set clear 1
+        foreach other $near {
+          lassign $other other_left other_right
+          if { $left < $other_right + $gap && $left + $width > $other_left - $gap } {
+            set clear 0
+            break
+          }
+        }
+        if { $clear } {
+          set found $left
+          break
+        }
+      }
+    }
+    if { $found eq "" } { set found $x }
+    if { $found != $x } {
+      $inst setLocation $found $y
+      incr moved
+    }
+    dict lappend placed $row [list $found [expr { $found + $width }]]
+  }
+  puts "cts_hooks: $moved of [llength $cells] clock cells moved up to [format %.1f $reach] um to stand [format %.1f $distance] um apart"
+  return $moved
+}
+
+# Repair setup, then hold with the given delay cells freed. The platform
+# bars every *xp* cell, because repair_design takes HB cells as slew
+# buffers, so the delay cells are freed for the hold pass alone.
+proc cts_repair_hold_with_delay_cells { delay_cells } {
+  repair_timing_helper -setup
+  unset_dont_use $delay_cells
+  repair_timing_helper -hold
+  set_dont_use $delay_cells
 }

@@ -220,7 +220,15 @@ if { $in_route || $in_fill } {
   eco_hold_by_flavor $::env(ECO_HOLD_SWAP_TARGET) $setup_guard
   eco_report "cells after hold swaps"
 }
+# A hold cell that DONT_USE_CELLS bars is freed for these insertions only,
+# so that repair_design below cannot take it as a slew buffer
+set hold_cell_barred 0
+foreach pattern $::env(DONT_USE_CELLS) {
+  if { [string match $pattern $::env(ECO_HOLD_BUFFER)] } { set hold_cell_barred 1 }
+}
+if { $hold_cell_barred } { unset_dont_use $::env(ECO_HOLD_BUFFER) }
 set added [eco_hold_buffers $hold_target [expr { $setup_guard + 30 }] $::env(ECO_HOLD_BUFFER) $::env(ECO_HOLD_MAX)]
+if { $hold_cell_barred } { set_dont_use $::env(ECO_HOLD_BUFFER) }
 eco_report "cells after $added hold buffers"
 eco_hold_histogram "after hold buffers"
 
