@@ -1,75 +1,17 @@
 # Hold cells in the partition
 
-set started [clock seconds]
-
-proc step { text } {
-  puts "count_hold_cells: $text ([expr { [clock seconds] - $::started }] s)"
-}
-
-proc fail { text } {
-  puts "count_hold_cells: FAIL $text"
-  exit 1
-}
-
-proc picoseconds { seconds } {
-  return [expr { [sta::time_sta_ui $seconds] + 0.0 }]
-}
-
-proc require_file { path } {
-  if { ![file isfile $path] || [file size $path] == 0 } {
-    fail "missing or empty file $path"
-  }
-}
+set script_name count_hold_cells
+source [file join [file dirname [info script]] hold_setup.tcl]
 
 # Read the inputs and the limit
-foreach name {HOLD_DB HOLD_SDC HOLD_SPEF HOLD_CELL_LIMIT FLOW_HOME} {
-  if { ![info exists ::env($name)] || $::env($name) eq "" } {
-    fail "$name is not set"
-  }
-}
-set database $::env(HOLD_DB)
-set constraints $::env(HOLD_SDC)
-set parasitics $::env(HOLD_SPEF)
+read_settings spef {HOLD_CELL_LIMIT}
 set limit $::env(HOLD_CELL_LIMIT)
 if { ![string is digit -strict $limit] } {
   fail "HOLD_CELL_LIMIT is not a whole number: $limit"
 }
 
-# List the fast corner's libraries
-# These are the flow's BC sets for LVT, RVT and SLVT and the views of the
-# partition's two SRAMs, which have a typical view only.
-set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
-set libraries {}
-foreach vt {L R SL} {
-  lappend libraries \
-    asap7sc7p5t_AO_${vt}VT_FF_nldm_211120.lib.gz \
-    asap7sc7p5t_INVBUF_${vt}VT_FF_nldm_220122.lib.gz \
-    asap7sc7p5t_OA_${vt}VT_FF_nldm_211120.lib.gz \
-    asap7sc7p5t_SEQ_${vt}VT_FF_nldm_220123.lib \
-    asap7sc7p5t_SIMPLE_${vt}VT_FF_nldm_211120.lib.gz
-}
-lappend libraries fakeram7_64x256.lib fakeram7_256x34.lib
-foreach path [concat [lmap library $libraries { file join $lib_dir $library }] \
-    [list $database $constraints $parasitics]] {
-  require_file $path
-}
-
 # Read the libraries and the database
-# The kit's cell libraries give 30 warnings of timing groups from an output
-# port, which say nothing about this count.
-step "reading [llength $libraries] Liberty files"
-suppress_message STA 1212
-foreach library $libraries {
-  read_liberty [file join $lib_dir $library]
-}
-step "reading $database"
-if { [catch { read_db $database } message] } {
-  fail "cannot read $database: $message"
-}
-set block [ord::get_db_block]
-if { $block eq "NULL" || $block eq "" } {
-  fail "no block in $database"
-}
+set block [read_design]
 
 # Find the inserted cells by name
 # repair_timing names its cells holdN, under the hierarchy prefix of the
@@ -187,26 +129,8 @@ dict for { name inst } $hold_cells {
 }
 step "chains reach [dict size $direct_ends] endpoints directly and [dict size $gate_pins] gate inputs"
 
-# Time the fast corner with the database's parasitics
-step "reading $constraints"
-read_sdc $constraints
-if { [llength [all_clocks]] == 0 } {
-  fail "no clock in $constraints"
-}
-set_propagated_clock [all_clocks]
-step "reading $parasitics"
-if { ![read_spef $parasitics] } {
-  fail "cannot read $parasitics"
-}
-
-# Look up a pin of the timing network
-proc timing_pin { name } {
-  set pin [sta::find_pin $name]
-  if { $pin eq "NULL" || $pin eq "" } {
-    fail "pin $name is not in the timing network"
-  }
-  return $pin
-}
+# Time the fast corner with the stage's parasitics
+read_stage_timing
 
 # Find the endpoint behind each gate input
 # The worst hold path through the gate's input pin names the endpoint that
@@ -355,40 +279,16 @@ if { [llength $untimed] > 0 } {
 }
 
 # Sort each endpoint into its class
-set ingress_ports {in_data in_valid}
 set endpoint_class [dict create]
 set other_kinds [dict create]
 foreach end [dict keys $endpoints] {
-  set pin [timing_pin $end]
   set start_port ""
   if { [dict get $timing $end source] eq "port" } {
     regsub {\[[0-9]+\]$} [dict get $timing $end start] {} start_port
   }
-  if { [get_property $pin is_port] } {
-    set class "output ports"
-  } elseif { $start_port in $ingress_ports } {
-    set class "ingress inputs"
-  } elseif { $start_port ne "" } {
-    set class "input $start_port"
-  } else {
-    set iterm [sta::sta_to_db_pin $pin]
-    set master [[$iterm getInst] getMaster]
-    set master_name [$master getName]
-    set port [[$iterm getMTerm] getName]
-    regsub {x[0-9p]+f?_ASAP7.*$} $master_name {} family
-    if { [$master isBlock] && [string match fakeram7_* $master_name] } {
-      set class "SRAM inputs"
-    } elseif { [string match ICG* $master_name] } {
-      set class "other"
-      dict lappend other_kinds "clock gate $port" $end
-    } elseif { [$master isSequential] && $port eq "SI" } {
-      set class "scan SI"
-    } elseif { [$master isSequential] && $port eq "D" } {
-      set class "functional D"
-    } else {
-      set class "other"
-      dict lappend other_kinds "$family $port" $end
-    }
+  lassign [classify_endpoint [timing_pin $end] $start_port] class kind
+  if { $kind ne "" } {
+    dict lappend other_kinds $kind $end
   }
   dict set endpoint_class $end $class
 }
@@ -417,12 +317,7 @@ dict for { name ends } $cell_ends {
 }
 
 # Tabulate the classes
-set classes {"ingress inputs" "SRAM inputs" "scan SI" "functional D" "output ports" "other"}
-foreach class [lsort -unique [dict values $endpoint_class]] {
-  if { $class ni $classes } {
-    lappend classes $class
-  }
-}
+set classes [class_order $endpoint_class]
 set class_cells [dict create]
 set class_masters [dict create]
 foreach class $classes {
@@ -437,6 +332,9 @@ puts "Hold cells by the endpoint that they protect. A cell counts in the class o
 puts "an endpoint in its own. The clock spread is the capture less the launch clock arrival on the"
 puts "worst hold path to each endpoint at the fast corner, with propagated clocks and before"
 puts "pessimism removal (ps)."
+if { $parasitics_mode ne "spef" } {
+  puts "The parasitics are [string map {_ { }} $parasitics_mode] estimates, not extracted."
+}
 puts ""
 puts [format "%-20s %7s %9s %8s %8s %8s" class cells endpoints min mean max]
 set table_cells 0
