@@ -2,7 +2,7 @@ Hornby-BIRA design review
 =========================
 
 The plan was reviewed against the requirements before any design work. Each finding below was worked through as a
-concrete case, and the plan was fixed before the RTL was written. A second review later added cases D1 to D5, the first sign-off run found D6, and the work towards release 1.3 added T1 to T6. The last
+concrete case, and the plan was fixed before the RTL was written. A second review later added cases D1 to D5, the first sign-off run found D6, the work towards release 1.3 added T1 to T6, and the work towards release 1.4 added H1 to H5. The last
 column names the testbench run (``+test=NAME`` of ``tb/hornby_bira_tb.sv``) or the script that covers each row.
 
 .. list-table::
@@ -207,3 +207,45 @@ column names the testbench run (``+test=NAME`` of ``tb/hornby_bira_tb.sv``) or t
        call of the in-route ECO parted was not found.
      - ``runs/2026-12-22-release-1.3.rst``: the fill step run twice on one routed database (same bytes), the build at
        8724d54 against the ``make signoff`` at 055a516, and that run's [[rebuilt]]
+   * - H1
+     - The partition's worst port register, ``g_ingress[4].u_ingress/first_step[7]``, is a port register only through
+       its synchronous reset from ``rst_n``, and hangs on a register tree leaf under the north edge that a branch
+       buffer 93 um away drives. It is clocked 62.2 ps after the mean at SS, against the limit of 62.5 ps, and a tree
+       for the input registers alone does not reach it.
+     - medium
+     - Every register of the ingress slices (1,136) hangs on the ingress tree, whose middle buffers are balanced and
+       whose delay buffers stand along its trunk, so that its mean arrival follows the register tree at both corners.
+     - port skew of the partition's ``signoff run`` at SS and FF (``runs/2026-12-23-release-1.4.rst``)
+   * - H2
+     - A scan chain's first and last flops are port registers (``scan_in`` and ``scan_out``). A chain ordered by clock
+       arrival alone would start on its latest-clocked flop and end on its earliest, up to 30 ps from the mean on
+       each side, and take that from the port skew margin.
+     - medium
+     - After the tree, the chains are stitched again with the first and last flop of each chain chosen within 10 ps of
+       the mean at both corners and nearest to their pins, and the other flops in groups of one clock driver from the
+       latest-clocked to the earliest.
+     - port skew of the partition's ``signoff run``; ``make final-checks`` (scan shift through every chain)
+   * - H3
+     - HB delay cells give 2.6 times a BUFx2's delay at FF for 1.4 times its area, but ``repair_design`` takes them as
+       slew buffers when they are free, and their nets then break the slew limit (0.347 ns against 0.32 ns in the
+       third layout). The kit's dont-use list bars them for that reason.
+     - medium
+     - Hold repair after the tree and at global route frees HB1xp67 to HB4xp67 (LVT and RVT) for its hold pass only
+       and bars them again before anything else runs; the route step's ECO does the same for its HB2xp67.
+     - slew check of the partition's ``signoff run``; ``make final-checks`` (hold cells by master)
+   * - H4
+     - ``scripts/count_hold_buffers.tcl`` counted only ``hold*`` cells on ``in_data`` and stopped at any cell that is not a
+       BUF, so the ECO's cells, delay cells and every other class went uncounted, and no check bounded the total.
+     - low
+     - ``scripts/count_hold_cells.tcl`` counts every ``hold*`` and ``eco_hold_*`` cell of any master by the class of the
+       endpoint that it protects, and ``make final-checks`` fails above 4,464, half of release 1.3's 8,929.
+     - ``make final-checks``; its failing run on release 1.3's database (``runs/2026-12-23-release-1.4.rst``)
+   * - H5
+     - The clearance for clock buffers beside an SRAM's side left its corners open, where the partition's worst VDD_RA
+       point sat (``clkbuf_2_3_0_g_bank[3]``, off ``g_bank[2]``'s SRAM). The worst VSS point was two BUFx24 of one
+       tree level on adjacent rows, sharing one rail segment.
+     - medium
+     - Clock buffers leave a box 5 um around each SRAM's outline, corners included, and clock cells on the same or
+       adjacent rows are moved at most 10 um to stand 5 um apart.
+     - IR check of the partition's ``signoff run``, worst point of each rail before and after
+       (``runs/2026-12-23-release-1.4.rst``)

@@ -96,13 +96,18 @@ issues nothing. The other domain's reset is synchronized into the receiver's clo
 Clock gates are ICG cells behind the wrapper ``bira_clock_gate``, with a test enable driven by ``test_mode``. Each engine
 and each fail-log bank has its own gate.
 
-Inside ``bira_ra`` the registers of the ingress slices that face the pins (``pin_data``, ``pin_valid`` and each
-slice's ready register, 528 in all) have a clock tree of their own: 16 leaf buffers of 33 registers along the north
-edge, four middle buffers and a root, fed from the root of the register tree. Whole buffers are added ahead of its
-root until its registers' mean arrival at the slow corner is no more than 5 ps ahead of the mean over all registers. On the tree
-that the flow builds alone these registers were clocked up to 74 ps after the mean, because a repair buffer on the
-north branch drove 49 ps of wire. That broke the port skew limit of 62.5 ps, and hold repair then put up to ten
-buffers on each ``in_data`` input, since the input budgets have a minimum of 0 ps from the mean.
+Inside ``bira_ra`` every register of the eight ingress slices (1,136 in all) has a clock tree of its own: 35 leaf
+buffers of up to 33 registers in order from west to east, nine middle buffers of four leaves and a root, fed from the
+root of the register tree. The flow first puts a buffer ahead of each middle buffer whose leaves see the clock more than
+15 ps before the latest middle's at both corners, since the middles at the ends of the row hang on the longest wires
+from the root. It then adds buffers ahead of the root until the tree's mean arrival is no more than 5 ps ahead of the
+mean over all registers at the slow or the fast corner. These buffers stand evenly along the line from the register
+tree's root to the ingress root, so that the added delay is mostly cell delay and follows the register tree from corner
+to corner. In release 1.3 the tree held only the 528 registers that face the pins, with its buffers stacked at its
+root. Its delay was then mostly one 82 um wire, so once routed its registers saw the clock about 43 ps after the
+reference register at the fast corner, which cost 2,831 hold buffers on ``in_data``. The slices' other port registers,
+held by the synchronous reset from ``rst_n``, hung on register tree leaves under the north edge and were clocked up to
+62.2 ps after the mean, at the port skew limit of 62.5 ps.
 
 Resets
 ------
@@ -492,11 +497,13 @@ every engine searches and the compressor writes. The SRAM powers used are 2.0 mW
 fakeram_256x64 and 1.2 mW per fakeram7_256x34. These results are estimates, because the SRAM views are abstract.
 Inside the partition the worst drop is at clock buffers at the end of a row beside an SRAM: no M5 strap reaches into
 the SRAM's halo, so the M1 and M2 rails feed such a cell from one side only, over up to 1.7 um, and nearly half of the
-drop lay there in the second layout (0.56% on VDD_RA and 0.41% on VSS, against 0.4%). After the tree, the flow now
-moves every clock buffer in a row that ends at an SRAM's side to 5 um from it (2 um of halo and up to 2.7 um to the
-row's first M5 strap). The third layout and the layout of release 1.2 both read 0.39% on VDD_RA and 0.38% on VSS,
-with the worst point at a bank clock buffer beside an SRAM's corner, which that rule does not reach; the margin is 0.01
-points.
+drop lay there in the second layout (0.56% on VDD_RA and 0.41% on VSS, against 0.4%). After the tree, the flow moves
+every clock buffer that stands within 5 um of an SRAM's outline, corners included, out to 5 um (2 um of halo and up to
+2.7 um to the row's first M5 strap). Releases 1.2 and 1.3 kept that clearance only beside an SRAM's sides and read
+0.39% on VDD_RA and 0.38% on VSS, with the worst VDD_RA point at a bank clock buffer off an SRAM's corner. Their worst
+VSS point was two BUFx24 of one tree level that the tree builder had put at one spot, on adjacent rows sharing the VSS
+rail between them, so the flow also moves big clock cells apart until no two on the same or adjacent rows stand within
+5 um of each other, each by at most 10 um.
 
 Partition port budgets
 ----------------------
@@ -546,11 +553,16 @@ cells with the 5% late derate, driving the loads they see in the floorplan.
 
 Every budget has a minimum of 0 ps, so hold is checked with no help from outside. The flow's repair keeps 15 ps of hold,
 because 21 ps put a hold buffer on nearly every scan path (9,598 endpoints, and the resizer stopped at its limit of
-13,918 buffers). The partition's ECO then works on the routed wires, timed from their extraction with the port
+13,918 buffers). After the tree and at global route, the repair fixes setup first and then hold in a pass of its own,
+in which the HB1xp67 to HB4xp67 delay cells (LVT and RVT) are free. The kit's dont-use list bars every ``*xp*`` cell
+everywhere else, because ``repair_design`` takes an HB cell as a slew buffer and its net then breaks the slew limit.
+The partition's ECO then works on the routed wires, timed from their extraction with the port
 budgets counted from the routed mean arrival, as sign-off counts them. In the detailed route step, while the router
-still holds its routing, threshold swaps bring hold to 14 ps where a path has a cell to slow, and a buffer in front of
-the endpoint brings every endpoint still under 10 ps to 10 ps, since a flop's QN wired straight to the next flop's SI
-has no cell to slow; the router then routes only the changed nets again. In the fill step, threshold swaps alone mend
+still holds its routing, threshold swaps bring hold to 14 ps where a path has a cell to slow, and an HB2xp67 delay cell
+in front of the endpoint brings every endpoint still under 10 ps to 10 ps, since a flop's QN wired straight to the next
+flop's SI has no cell to slow; the router then routes only the changed nets again. ``make final-checks`` holds the
+cells that hold repair and the ECO insert in the partition (named ``hold*`` and ``eco_hold_*``, of any master) to at
+most 4,464, half of the 8,929 in release 1.3, and its log gives them by the class of the endpoint that each protects. In the fill step, threshold swaps alone mend
 what the final extraction still shows (setup and hold paths, and the driver of a net over its slew limit), since they
 keep the wiring. Hold inside the
 partition reads up to 6 ps worse in the top's flat timing than in its own run, so 10 ps leaves 4 ps there. The top's
@@ -585,7 +597,14 @@ Test
 ----
 
 Scan has 16 chains in ``bira_ra``, and two on clk and one on cfg_clk at the top, each within one clock and one power
-domain. Flops are replaced by scan flops and stitched by location in the layout, so the RTL ties ``scan_out`` to 0. Each of the top's chains ends on an AND with ``test_mode``, so ``scan_out[18:16]`` are low in functional mode, and a buffer beside each of these pins drives it. The TAP
+domain. Flops are replaced by scan flops and stitched by location in the layout, so the RTL ties ``scan_out`` to 0.
+In ``bira_ra`` each chain takes the flops of one horizontal stripe after global placement, and after the clock tree
+the flow stitches the same flops again by clock arrival. Flops behind one clock gate or leaf buffer stay together, and
+the groups follow each other from the latest-clocked to the earliest at the fast corner, so that each hop between
+groups launches from a later clock than it captures with. A hop longer than 30 um gets a BUFx4 beside the flop that
+launches it. Each chain's first and last flops are port registers, so they are chosen within 10 ps of the mean
+arrival at both corners and nearest to their pins. The chain count, each chain's members and length (603 or 604
+flops), clock, power domain and ports stay as they were. Each of the top's chains ends on an AND with ``test_mode``, so ``scan_out[18:16]`` are low in functional mode, and a buffer beside each of these pins drives it. The TAP
 stays out of scan so that it keeps working while scan is active. The other flops outside scan are those with an
 asynchronous set or reset, for which ASAP7 has no scan flop: ISO, RA_RESET, the first stage of the ``rst_n`` and
 ``cfg_rst_n`` synchronizers and the two flops that bring ``trst_n`` into clk. ``test_mode`` enables every clock gate, bypasses the

@@ -1,0 +1,358 @@
+Release 1.4 runs
+================
+
+Release 1.4 is to take out at least half of the partition's hold cells at their causes, and to win back the margins
+that release 1.3 held with little to spare: the partition's static drop (0.389% on VDD_RA and 0.382% on VSS against
+0.4%) and its port skew (62.2 ps against 62.5 ps). The RTL, outline and pins stay as they are. This record gives the
+baseline count, the causes read from release 1.3's databases, the trials at the clock tree step and at global route,
+and the working build of the new flow.
+
+Hold cells in release 1.3
+-------------------------
+
+Run: ``scripts/count_hold_cells.tcl`` on release 1.3's final partition (``make signoff`` at 055a516), with its SDC
+and SPEF, at the fast corner. The clock spread is the capture clock's arrival less the launch clock's on the worst hold
+path to each endpoint, before pessimism removal; for a path from an input port the launch is the reference register
+of the port's input delay.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Cells
+     - Endpoints
+     - Spread min (ps)
+     - Mean
+     - Max
+   * - ingress inputs (``in_data``, ``in_valid``)
+     - 2,831
+     - 519
+     - 33.4
+     - 42.6
+     - 53.8
+   * - SRAM inputs
+     - 371
+     - 418
+     - -24.6
+     - -11.5
+     - 5.8
+   * - scan SI
+     - 4,998
+     - 3,528
+     - 7.9
+     - 34.1
+     - 92.4
+   * - functional D
+     - 530
+     - 315
+     - 18.9
+     - 49.7
+     - 86.2
+   * - other input ports (``scan_in``, ``sol_addr``, ``ctl_*``, resets)
+     - 199
+     - 50
+     - 11.3
+     - not recorded
+     - 66.2
+   * - output ports and other
+     - 0
+     - 0
+     -
+     -
+     -
+   * - total
+     - 8,929
+     - 4,830
+     -
+     -
+     -
+
+The mean spread of the input-port class was not copied from that run's log, and the log was not kept. Every cell is a
+BUFx2 (8,923 RVT and 6 LVT). The total equals the logs: 8,257 cells after the tree
+(``[INFO RSZ-0032] Inserted 8257 hold buffers.``), 647 at global route and 25 in the route step's ECO, and every name
+of an earlier stage is still in the final database. The step ``final-hold-cells`` of ``make final-checks`` fails on
+this database against the bound of 4,464 (``count_hold_cells: FAIL 8929 hold cells, over the limit of 4464``) and
+passes with a bound of 9,000.
+
+Causes
+------
+
+Read from release 1.3's databases and a rerun of its clock tree step from its placement at four threads (``x0``
+below), with the flow SDC and placement parasitics unless named otherwise.
+
+* Ingress inputs. The input budgets count from the register nearest the mean arrival, with a minimum of 0 ps, so an
+  ``in_data`` bit needs as much delay as its register is clocked after that reference. The ingress tree of release 1.3
+  held the 528 registers that face the pins, and its three delay buffers stood at its root, 82 um of M5 wire from the
+  register tree's root that fed it. Its delay was mostly that wire, which does not scale with the corner: at the tree
+  step its registers were within 14 ps of the mean, but routed, they were clocked 33 to 54 ps after the reference
+  register at the fast corner.
+* Port skew. The worst port register, ``g_ingress[4].u_ingress/first_step[7]``, counts as a port register through its
+  synchronous reset from ``rst_n``. It and the slices' other port registers (``first_step``, ``first_valid``,
+  ``head_valid``, ``tail_valid``, ``malformed``) hung on register tree leaves under the north edge, such as
+  ``clkbuf_leaf_109_clk_regs``, which a branch buffer 93 um away drove. At the tree step they were already 49 ps after
+  the mean at both corners, and at sign-off 62.2 ps at SS.
+* Scan paths. The chains were stitched by location before the tree, so 4,198 of the 9,649 hops went from one clock
+  driver to another, and every hop into a later-clocked group needed delay.
+* SRAM inputs. The SRAMs take their clock from the clock gate's input, ahead of the registers that write them, and
+  the fakeram models ask 50 ps of hold. The 371 cells there were BUFx2, which gives 12.8 ps at FF, against 33.8 ps from
+  an HB4xp67 of 1.4 times the area.
+* IR drop on VSS. The drop map of the partition's sign-off run peaks at 2.672 mV at (179.064, 56.7) um, where
+  ``clkbuf_2_2_0_g_bank[7]`` and ``clkbuf_2_3_0_g_bank[7]``, two BUFx24 of one tree level, stand at the same x on
+  adjacent rows and share the VSS rail between them, with a CKINVDCx9p33 dummy load on the row above. The tree
+  builder had put both buffers at one spot. The rail nodes 4 um either side read 1.0 to 1.2 mV. The second worst point,
+  2.302 mV at (180.684, 105.84) um, is the same pattern in bank 3's tree. The worst VDD_RA point,
+  ``clkbuf_2_3_0_g_bank[3]`` at (191.592, 114.21) um, sits off the south-east corner of ``g_bank[2]``'s SRAM, outside
+  the 5 um that the flow kept only beside an SRAM's sides, and shares its VDD_RA rail with another BUFx24 of that tree
+  level 2.9 um away.
+
+Trials at the clock tree step
+-----------------------------
+
+Each trial reran the partition's clock tree step from release 1.3's placement at four threads, with the hooks named.
+Port skew is the range of the port registers' (1,967) arrivals against the mean over all registers, setup and hold the
+worst slack at the slow and fast corner, all with placement parasitics after the step's repair.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Hooks
+     - Hold cells
+     - Setup (ps)
+     - Hold (ps)
+     - Port skew SS (ps)
+     - Port skew FF (ps)
+   * - x0
+     - release 1.3
+     - 8,257
+     - 13.6
+     - 5.2
+     - -16.9 to +48.9
+     - -17.6 to +49.1
+   * - e2
+     - delay cells in the hold pass
+     - 4,890
+     - 7.3
+     - 4.5
+     - -17.5 to +47.9
+     - -17.0 to +49.0
+   * - e3
+     - e2, clearance boxes, clock cells spread
+     - 4,930
+     - 0.1
+     - 7.9
+     - -18.4 to +49.3
+     - -17.9 to +50.5
+   * - run4
+     - release 1.3 with the chains stitched again
+     - 4,728
+     - 14.4
+     - 5.2
+     - not measured
+     - not measured
+   * - e7
+     - e3, all 1,136 ingress registers on the ingress tree
+     - 4,441
+     - -13.7
+     - 11.1
+     - -42.5 to +37.1
+     - -28.4 to +36.4
+   * - e8
+     - e7, chains stitched again
+     - 2,114
+     - -10.5
+     - 13.6
+     - -42.5 to +37.1
+     - -28.4 to +36.4
+   * - e9
+     - e8 with 528 registers on the ingress tree
+     - 2,497
+     - 2.0
+     - 6.5
+     - -18.7 to +45.3
+     - -17.0 to +47.9
+   * - e11
+     - e8, ingress middle buffers balanced (bbcb0e7)
+     - 2,131
+     - -3.8
+     - 8.2
+     - -27.6 to +36.4
+     - -15.1 to +36.0
+
+Port skew was not measured in run4. Freed for the hold pass, the repair took HB4xp67_ASAP7_75t_R for 4,888 of 4,890 cells in e2. Stitching the chains
+again took the cells on SI pins from 4,580 to 775 in run4 (the scan trial at the stock hooks), with 130 BUFx4 on hops
+over 30 um, and the scan wire from 22.3 mm to 27.7 mm; every chain end was within 10 ps of the mean at both corners.
+With all ingress registers on one hand-built tree (e7, e8) its registers spread from -42.5 to -10.2 ps at SS,
+because the root stands at the middles' centroid and the middles at the ends of the row hang on 120 um wires; the
+``in_data`` paths then took two HB4xp67 each, at 110 ps a cell at SS, and missed setup by 13.7 ps. One delay buffer
+ahead of each middle buffer more than 15 ps early (e11) took that spread to -27.6 to -5.8 ps. e9 kept release 1.3's
+528 registers: its hold count was 17% higher and the north-edge port registers stayed 45 to 48 ps late at the tree
+step, which release 1.3 saw grow to 62 ps once routed. The first attempt at balancing, with a 5 ps tolerance,
+oscillated: each BUFx24 added about 25 ps, so every round made other middles early, and 39 buffers went in over eight
+rounds before the run was stopped. Deleting the cut-off buffers of the old tree with odb while the timer ran made
+``repair_design`` crash (signal 11 in ``dbNetwork::net``) whenever the design's hierarchy held the deleted nets, so
+they are now cut off their inputs and deleted after the step's last repair.
+
+The counter with placement parasitics and the flow SDC (``HOLD_PARASITICS=placement``, ``HOLD_FLOW_SDC=1``) sorts the
+trials' cells as follows (cells and endpoints; the spread is the mean launch-to-capture clock spread at FF, in ps).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Ingress inputs
+     - SRAM inputs
+     - Scan SI
+     - Functional D
+     - Input ports
+     - Total
+   * - x0
+     - 2,830 / 520 (40.2)
+     - 472 / 422 (17.4)
+     - 4,345 / 3,235 (34.4)
+     - 414 / 247 (58.0)
+     - 196
+     - 8,257
+   * - e2
+     - 1,012 / 518 (39.5)
+     - 462 / 520 (15.4)
+     - 3,099 / 3,275 (34.3)
+     - 232 / 255 (46.3)
+     - 85
+     - 4,890
+   * - e8
+     - 796 / 518 (23.4)
+     - 388 / 393 (18.7)
+     - 792 / 820 (33.2)
+     - 58 / 66 (34.9)
+     - 80
+     - 2,114
+   * - e9
+     - 988 / 519 (32.7)
+     - 388 / 393 (18.7)
+     - 744 / 774 (33.6)
+     - 300 / 311 (45.9)
+     - 77
+     - 2,497
+   * - e11
+     - 819 / 519 (26.3)
+     - 388 / 393 (18.7)
+     - 791 / 819 (33.2)
+     - 55 / 63 (35.3)
+     - 78
+     - 2,131
+   * - e11 after global route
+     - 831 / 518 (26.8)
+     - 397 / 426 (-2.1)
+     - 1,148 / 1,156 (35.6)
+     - 77 / 75 (43.8)
+     - 81
+     - 2,534
+
+The ingress tree on every ingress register (e8, e11 against e9) takes the functional D cells from about 300 to 55,
+because the slices' internal paths no longer cross from the ingress tree to the register tree.
+
+Global route
+------------
+
+Global route of e3 and e11 with the flow's step, whose repair ``flow/bira_ra/pre_global_route.tcl`` splits into a
+setup pass and a hold pass with the delay cells: e3 added 331 hold cells (release 1.3: 647), e11 403. The setup pass of
+e11 ended at +0.166 ps on an ``in_data`` path (release 1.3: +0.530 ps at the same step, and +13.8 ps once routed). In
+doing so it swapped 83 of the HB4xp67 cells on ``in_data`` for BUFx4_ASAP7_75t_SL (``[INFO RSZ-0051] Resized 83
+instances: 0 up, 0 up match, 0 down, 83 VT``): the threshold swap of the setup pass treats a delay cell as a buffer
+and picks a faster one, which the dont-use list does not bar. The hold pass that follows then stopped at 9.5 ps on
+``g_ingress[7].u_ingress/pin_data[26]`` (RSZ-0064). The working build below carries those 83 cells.
+
+Hold margin by stage
+--------------------
+
+Run: ``scripts/hold_by_stage.tcl`` on release 1.3's databases of each step, at FF with the flow SDC, with the
+parasitics of the step. Worst hold slack and the endpoints under each figure:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Database
+     - Parasitics
+     - Worst (ps)
+     - Under 0
+     - Under 5
+     - Under 10
+     - Under 15
+   * - ``4_cts``, after the tree's repair to 15 ps
+     - placement
+     - 14.53
+     - 0
+     - 0
+     - 0
+     - 18
+   * - ``4_cts``
+     - global route, before its repair
+     - -11.40
+     - 17
+     - 33
+     - 94
+     - 640
+   * - ``5_1_grt``, after its repair to 15 ps
+     - global route
+     - 12.81
+     - 0
+     - 0
+     - 0
+     - 18
+   * - ``5_2_route`` before the ECO
+     - extracted
+     - 4.81
+     - 0
+     - 1
+     - 22
+     - 694
+   * - ``6_final``
+     - extracted
+     - 8.36
+     - 0
+     - 0
+     - 5
+     - 608
+
+The worst endpoint loses about 26 ps from the tree's estimate to global route, which the global route step repairs,
+and 8 ps from global route to the routed wires, mostly on scan SI (581 of the 694 endpoints under 15 ps). The
+route step's ECO brings every endpoint to 10 ps on its own extraction, and the final extraction reads 8.36 ps, the
+sign-off figure at FF. The loss from global route to routing (8 ps) is inside the 15 ps margin, and the 10 ps of the
+ECO leaves the final 8.4 ps, so neither margin is changed.
+
+Power by group in release 1.3
+-----------------------------
+
+Run: ``make ra-power-groups`` on release 1.3's final partition, with the activity, port setup and SRAM models of its
+sign-off run (TT, the workload window from 2,119.5 to 2,952 ns). The sign-off figure adds the specification's fixed
+SRAM power (18.4 mW) to the cells' own. The groups add up to the total within 0.001%.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Cells
+     - Power (mW)
+   * - SRAMs (with the fixed 18.4 mW)
+     - 10
+     - 41.926
+   * - inserted hold cells
+     - 8,929
+     - 0.971
+   * - clock network (buffers, gates, dummy loads, clock nets)
+     - 1,166
+     - 10.457
+   * - registers
+     - 9,649
+     - 11.442
+   * - other logic
+     - 54,221
+     - 10.824
+   * - total
+     - 73,975
+     - 75.620
+
+Sign-off reads 75.619 mW. Cell area is 9,997.17 um2 in 73,965 standard cells, and 14,706 of them are SLVT (19.9%;
+15.8% of the area). The hold cells' share of the power is small (1.3%), since most of them sit on scan paths that do
+not switch in the workload; their area is 651 um2 (6.5%).
