@@ -480,7 +480,11 @@ Scan
 ----
 
 The block has 19 scan chains, each within one clock and one power domain. Flops are stitched by location in the layout,
-so the length and polarity of each chain follow the layout (see Results).
+so the length and polarity of each chain follow the layout (see Results). From release 1.4 the partition's chains 0 to
+15 are stitched again after its clock tree, in order of clock arrival. The restitch keeps each chain's flops, length
+(603 flops, 604 in chain 15), polarity, clock and ports, and changes their order, so scan patterns made for release
+1.3 do not apply. The chains' members were not compared with release 1.3's netlist. Chains 16 to 18 at the top are
+unchanged.
 
 .. list-table::
    :header-rows: 1
@@ -517,10 +521,10 @@ supported.
 Results
 -------
 
-The figures below are those of release 1.3, with the TAP beside its pins: the partition and the top built by
-``make signoff`` from an empty ``build/`` at 055a516, whose sign-off runs passed at both levels, and the release runs
-on the same databases (``runs/2026-12-22-release-1.3.rst``). Each names the run that made it. Release 1.2's figures
-are in ``runs/2026-12-21-release-1.2.rst``, release 1.1's in ``runs/2026-12-21-release-1.1.rst``, release 1.0's in
+The figures below are those of release 1.4: the partition and the top built by ``make signoff`` from an empty
+``build/`` at REC_COMMIT, and the release runs on the same databases (``runs/2026-12-23-release-1.4.rst``). Each names the
+run that made it. Release 1.3's figures are in ``runs/2026-12-22-release-1.3.rst`` and the README's release 1.4
+targets table, release 1.2's in ``runs/2026-12-21-release-1.2.rst``, release 1.1's in ``runs/2026-12-21-release-1.1.rst``, release 1.0's in
 ``runs/2026-12-21-release.rst``.
 
 .. list-table::
@@ -530,22 +534,22 @@ are in ``runs/2026-12-21-release-1.2.rst``, release 1.1's in ``runs/2026-12-21-r
      - What was run
      - Record
    * - top sign-off
-     - ``signoff run signoff/hornby_bira.toml --release`` at ff06515 on the top that ``make signoff`` built from an
-       empty ``build/`` at 055a516, whose own run of the same configuration passed
-     - Release 1.3 runs (``runs/2026-12-22-release-1.3.rst``)
+     - ``signoff run signoff/hornby_bira.toml --release`` at REL_COMMIT on the top that ``make signoff`` built from an
+       empty ``build/`` at REC_COMMIT, whose own run of the same configuration passed
+     - Release 1.4 runs (``runs/2026-12-23-release-1.4.rst``)
    * - partition sign-off
      - ``signoff run signoff/bira_ra.toml --release`` on the partition that the same ``make signoff`` built
-     - Release 1.3 runs
+     - Release 1.4 runs
    * - final checks
      - ``make final-checks`` on the same final results, inside that ``make signoff``
-     - Release 1.3 runs
+     - Release 1.4 runs
    * - flat timing
      - ``make flat-timing`` on both final netlists with their SPEF, inside that ``make signoff``
-     - Release 1.3 runs
+     - Release 1.4 runs
    * - views
      - ``make views-check`` on the models that the build writes, against the top's whole run inside that
        ``make signoff``
-     - Release 1.3 runs
+     - Release 1.4 runs
 
 .. list-table::
    :header-rows: 1
@@ -564,36 +568,36 @@ are in ``runs/2026-12-21-release-1.2.rst``, release 1.1's in ``runs/2026-12-21-r
      - partition sign-off
    * - setup at SS, func and ra_off
      - 0 ps or more
-     - +101.1 ps (``in_valid[7]`` into ``u_ra``)
+     - +94.6 ps (``in_data[362]`` into ``u_ra``)
      - top sign-off
    * - setup at SS, shift and capture
      - 0 ps or more
-     - +4.97 ns at the registers (``cfg_addr[7]`` into ``u_cfg``), +1.78 ns at the outputs (``tdo``)
+     - +4.98 ns at the registers (``cfg_addr[2]`` into ``u_cfg``), +1.78 ns at the outputs (``tdo_en``)
      - top sign-off
    * - hold at FF, every mode
      - 0 ps or more
-     - +10.1 ps (``u_ring_out/g_ring[3].solution[9]`` into a ring's update flop)
+     - +11.9 ps (``u_image/rdata[16]`` into ``u_ring_out/g_ring[2].solution[12]``'s scan input)
      - top sign-off
    * - setup at SS and hold at FF inside the partition, func and ra_off
      - 0 ps or more
-     - setup +13.8 ps (``rst_n`` to a bank clock-gate enable), hold +8.4 ps at FF and +23.0 ps at SS
+     - setup +14.4 ps (``in_data[362]`` into ``g_ingress[5]``), hold +9.6 ps at FF and +22.8 ps at SS
      - partition sign-off
    * - setup at SS and hold inside the partition, shift and capture
      - 0 ps or more
-     - setup +5.67 ns (``scan_in[14]`` into ``g_ingress[0]``), hold +8.4 ps at FF and +23.0 ps at SS
+     - setup +5.57 ns (``scan_in[15]`` into ``g_ingress[4]``), hold +9.6 ps at FF and +22.8 ps at SS
      - partition sign-off
    * - partition port registers against its mean clock arrival
      - 62.5 ps
-     - 62.2 ps (``g_ingress[4]``, 0 of 1,974 over)
+     - 34.8 ps at SS, 28.0 ps at FF (``g_bank[7]``, 0 of 1,974 over)
      - partition sign-off
    * - both levels timed together, func and ra_off
      - 0 ps or more
-     - setup +27.9 ps at SS, hold +8.4 ps at FF; inside ``u_ra`` hold +8.4 ps at FF; across the boundary hold
-       +17.8 ps into and +14.2 ps out of ``u_ra``
+     - setup +51.7 ps at SS, hold +9.7 ps at FF; inside ``u_ra`` hold +9.7 ps at FF; across the boundary hold
+       +21.6 ps into and +23.6 ps out of ``u_ra``
      - flat timing
    * - both levels timed together, shift and capture
      - 0 ps or more
-     - setup +1775.0 ps at SS, hold +8.4 ps at FF and +23.0 ps at SS, inside ``u_ra`` hold +8.4 ps at FF
+     - setup +1776.9 ps at SS, hold +9.7 ps at FF and +25.8 ps at SS, inside ``u_ra`` hold +9.7 ps at FF
      - flat timing
    * - registers that both edges of a clock reach, every mode and corner
      - every one
@@ -601,15 +605,15 @@ are in ``runs/2026-12-21-release-1.2.rst``, release 1.1's in ``runs/2026-12-21-r
      - flat timing
    * - mean clock arrival at the registers (insertion delay), SS
      -
-     - clk 339.5 ps, cfg_clk 70.7 ps, tck 110.6 ps
+     - clk 337.2 ps, cfg_clk 70.8 ps, tck 110.6 ps
      - top sign-off
    * - mean clock arrival at the registers (insertion delay), FF
      -
-     - clk 215.5 ps, cfg_clk 43.6 ps, tck 68.1 ps
+     - clk 214.7 ps, cfg_clk 43.6 ps, tck 68.3 ps
      - top sign-off
    * - port registers against the mean clock arrival, clk at SS
      - 62.5 ps
-     - 46.9 ps
+     - 48.5 ps (38.7 ps at FF)
      - top sign-off
    * - TAP inputs' first cells from their pins
      - 5 um
@@ -617,7 +621,7 @@ are in ``runs/2026-12-21-release-1.2.rst``, release 1.1's in ``runs/2026-12-21-r
      - final checks
    * - TAP cells from the TAP's pins
      - 40 um
-     - 771 cells within 36.8 um
+     - 771 cells within 37.0 um
      - final checks
    * - timing models against sign-off
      - within 5 ps
@@ -625,11 +629,11 @@ are in ``runs/2026-12-21-release-1.2.rst``, release 1.1's in ``runs/2026-12-21-r
      - views
    * - static IR drop of VDD at the top, at 1.25 times the peak window (estimate)
      - 2.0%
-     - 1.07% (7.47 mV) at a clock buffer (``clkbuf_3_2_0_clk``)
+     - 1.11% (7.79 mV) at a clock buffer (``clkbuf_3_3_0_clk``)
      - top sign-off
    * - static IR drop of VDD_RA at the top (estimate)
      - 2.0%
-     - 0.34% (2.36 mV) at ``u_ra``'s supply pins
+     - 0.34% (2.35 mV) at ``u_ra``'s supply pins
      - top sign-off
    * - static IR drop of VSS at the top (estimate)
      - 2.0%
@@ -637,15 +641,15 @@ are in ``runs/2026-12-21-release-1.2.rst``, release 1.1's in ``runs/2026-12-21-r
      - top sign-off
    * - static IR drop of VDD_RA inside the partition (estimate)
      - 0.4%
-     - 0.39% (2.73 mV) at a clock buffer of a bank's tree
+     - 0.36% (2.49 mV) at a row's end right of bank 7's SRAM
      - partition sign-off
    * - static IR drop of VSS inside the partition (estimate)
      - 0.4%
-     - 0.38% (2.67 mV) at a clock buffer of a bank's tree
+     - 0.361% (2.53 mV) at the same row's end; the specification's target of 0.36% is missed by 0.001 points
      - partition sign-off
    * - power in the peak window at TT (estimate)
      -
-     - 82.5 mW, of which the partition 75.6 mW
+     - 82.2 mW, of which the partition 75.4 mW (release 1.3: 82.5 and 75.6 mW)
      - top sign-off, partition sign-off
    * - partition outputs clamped
      - every one
@@ -678,13 +682,13 @@ are in ``runs/2026-12-21-release-1.2.rst``, release 1.1's in ``runs/2026-12-21-r
      - top sign-off, partition sign-off
    * - LVS, metal traced to pins
      - clean
-     - 0 shorts, 0 of 9,625 nets open at the top, 0 of 76,192 in the partition
+     - 0 shorts, 0 of 9,558 nets open at the top, 0 of 69,964 in the partition
      - top sign-off, partition sign-off
 
 What was not checked
 --------------------
 
-Release 1.3 ends in SIGNOFF PASS at both levels, under ``--release`` too, with an empty ``signoff/pending``. What those
+Release 1.4 ends in SIGNOFF PASS at both levels, under ``--release`` too, with an empty ``signoff/pending``. What those
 runs and the project's own checks do not cover:
 
 * LVS. The kit has no LVS deck. The GDS's metal and vias were traced to the cells' pins, and no device was extracted.

@@ -503,7 +503,9 @@ every clock buffer that stands within 5 um of an SRAM's outline, corners include
 0.39% on VDD_RA and 0.38% on VSS, with the worst VDD_RA point at a bank clock buffer off an SRAM's corner. Their worst
 VSS point was two BUFx24 of one tree level that the tree builder had put at one spot, on adjacent rows sharing the VSS
 rail between them, so the flow also moves big clock cells apart until no two on the same or adjacent rows stand within
-5 um of each other, each by at most 10 um.
+5 um of each other, each by at most 10 um. Release 1.4 reads 0.355% on VDD_RA and 0.361% on VSS, both at the
+registers at the west end of the rows right of bank 7's SRAM, where no clock cell stands; the target for release 1.4
+was 0.36%.
 
 Partition port budgets
 ----------------------
@@ -563,8 +565,9 @@ in front of the endpoint brings every endpoint still under 10 ps to 10 ps, since
 flop's SI has no cell to slow; the router then routes only the changed nets again. ``make final-checks`` holds the
 cells that hold repair and the ECO insert in the partition (named ``hold*`` and ``eco_hold_*``, of any master) to at
 most 4,464, half of the 8,929 in release 1.3, and its log gives them by the class of the endpoint that each protects. In the fill step, threshold swaps alone mend
-what the final extraction still shows (setup and hold paths, and the driver of a net over its slew limit), since they
-keep the wiring. Hold inside the
+what the final extraction still shows (setup and hold paths under 14 ps, and the driver of a net over its slew limit),
+since they keep the wiring. The route step's ECO aims at 5 ps of setup only, and in release 1.4 the routed partition
+read +5.2 ps after it; the fill step's swaps to faster flavors then brought it to +14.1 ps on their own extraction (+14.4 ps at sign-off). Hold inside the
 partition reads up to 6 ps worse in the top's flat timing than in its own run, so 10 ps leaves 4 ps there. The top's
 own ECO mends hold to 8 ps. Every input is driven by a BUFx4_ASAP7_75t_R and every output loads 5 fF, as at the top.
 

@@ -356,3 +356,226 @@ SRAM power (18.4 mW) to the cells' own. The groups add up to the total within 0.
 Sign-off reads 75.619 mW. Cell area is 9,997.17 um2 in 73,965 standard cells, and 14,706 of them are SLVT (19.9%;
 15.8% of the area). The hold cells' share of the power is small (1.3%), since most of them sit on scan paths that do
 not switch in the workload; their area is 651 um2 (6.5%).
+
+Working build
+-------------
+
+Run: ``make ra-final`` at 98880c1 (RA_THREADS=12) in a fresh clone with an empty ``build/``, from 05:38 to 07:48, with
+the fill step's ECO of 1dc3212 (below) put into the clone before that step began; then, in the same ``build/``,
+``make signoff-ra`` (6 cores) beside ``make top-final``, ``make ra-power-groups``, ``make final-hold-cells``, ``make
+views-abstract`` and ``make views-update``, whose sixteen models b86066e commits, and ``make signoff-top``, ``make
+flat-timing`` and ``make final-checks`` side by side. The clone had no locked limits beside it, so [[lock]] did not
+run in these sign-off runs.
+
+The route step took 64 minutes for its first pass (0 violations) and 30 more after its ECO, whose router pass ran over
+the whole partition again (595 violations after its first iteration, 0 at the end). Before its ECO the routed partition read +4.4 ps of setup at SS and +3.1 ps of hold at FF; the ECO's
+threshold swaps aim at 5 ps of setup and took it to +5.2 ps, and three HB2xp67 cells brought hold to +10.3 ps. The
+fill step's swaps aimed at 5 ps of setup too until 1dc3212, which makes them aim at 14 ps, as the hold swaps do: they moved 138 cells to a faster flavor (86 HB4xp67 from R to L, 44 BUFx2 from L to SL and 8 others), took
+setup from +4.6 to +14.1 ps on the fill step's own extraction and left hold at +10.2 ps. The HB4xp67 cells that they
+swap stay delay cells of the set that hold repair may use (HB1xp67 to HB4xp67, L and R); no other cell became an HB.
+
+Partition sign-off run (``signoff run`` at 6 cores): every check passed but [[record]], which compares the figures with
+those that ``runs/signoff.csv`` holds for release 1.3 and failed on the cell area (9,628.6 um2 against 9,997.2 um2,
+within 200). ``make signoff SIGNOFF_FLAGS=--record`` writes the new figures.
+
+.. code-block:: text
+
+   port_skew/func/SS/clk  0.034811 ns (at most 0.0625), g_bank[7].u_bank/fetch_reserved$_SDFF_PN0_/CLK at 0.3639, mean 0.3291; 0 of 1974 port registers over
+   port_skew/func/FF/clk  0.028027 ns (at most 0.0625), g_bank[7].u_bank/fetch_reserved$_SDFF_PN0_/CLK at 0.236, mean 0.2079; 0 of 1974 port registers over
+   drop/VDD_RA            0.35529 % (at most 0.4), 2.49 mV at g_bank[7].u_bank/_1721_ (190.863, 42.39)
+   drop/VSS               0.361 % (at most 0.4), 2.53 mV at g_bank[7].u_bank/_1721_ (190.863, 42.12)
+   figures: ... cell_area_um2=9628.6 ... power_mw=75.373 period_ns=1.25 setup_slack_ns=0.014424 hold_slack_ns=0.009586 ...
+
+Hold cells in the working build
+-------------------------------
+
+Run: ``make final-hold-cells`` on the working build's final partition, with its SDC and SPEF:
+``count_hold_cells: PASS 2537 hold cells, within the limit of 4464``. 2,534 are named ``hold*`` and 3 ``eco_hold_*``;
+their masters are HB4xp67_R 2,359, HB4xp67_L 90, HB2xp67_R 3, BUFx4_SL 83 (the cells that the global route step's
+setup pass swapped, above) and BUFx2_R 2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Release 1.3 cells / endpoints
+     - Release 1.4 cells / endpoints
+     - Release 1.4 spread min / mean / max (ps)
+   * - ingress inputs
+     - 2,831 / 519
+     - 832 / 518
+     - 9.0 / 22.2 / 33.1
+   * - SRAM inputs
+     - 371 / 418
+     - 388 / 418
+     - -25.2 / -8.4 / 14.1
+   * - scan SI
+     - 4,998 / 3,528
+     - 1,151 / 1,157
+     - 13.1 / 33.2 / 70.0
+   * - functional D
+     - 530 / 315
+     - 85 / 82
+     - 27.2 / 41.4 / 70.0
+   * - other input ports
+     - 199 / 50
+     - 81 / 55
+     - 19.7 / - / 52.9
+   * - output ports and other
+     - 0 / 0
+     - 0 / 0
+     - -
+   * - total
+     - 8,929 / 4,830
+     - 2,537 / 2,230
+     - -
+
+The other input ports are ``ctl_*`` (27 cells), ``sol_*`` (25), ``scan_in`` (25), ``rst_n`` (3) and ``scan_en`` (1);
+the counter gives each port's spread on its own line and no mean over them. The total is 28.4% of release 1.3's. SRAM
+inputs still take about one HB4xp67 for each endpoint: their clock arrives 8 ps before that of the registers that drive
+them on average, and the fakeram models ask 50 ps of hold, so these cells remain by design.
+
+Hold margin by stage in release 1.4
+-----------------------------------
+
+Run: ``scripts/hold_by_stage.tcl`` on the working build's databases, at FF with the flow SDC, as for release 1.3 above.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Database
+     - Parasitics
+     - Worst (ps)
+     - Under 0
+     - Under 5
+     - Under 10
+     - Under 15
+   * - ``4_cts``, after the tree's repair to 15 ps
+     - placement
+     - 13.56
+     - 0
+     - 0
+     - 0
+     - 22
+   * - ``4_cts``
+     - global route, before its repair
+     - -6.97
+     - 5
+     - 6
+     - 20
+     - 426
+   * - ``5_1_grt``, after its repair to 15 ps
+     - global route
+     - 9.48
+     - 0
+     - 0
+     - 1
+     - 15
+   * - ``5_2_route`` before the ECO
+     - extracted
+     - 2.68
+     - 0
+     - 1
+     - 3
+     - 807
+   * - ``6_final``
+     - extracted
+     - 9.59
+     - 0
+     - 0
+     - 2
+     - 797
+
+The worst endpoint loses about 20 ps from the tree's estimate to global route (release 1.3: 26 ps) and 7 ps from global
+route to the routed wires (release 1.3: 8 ps). The global route step's hold pass stopped at 9.48 ps on
+``g_ingress[7].u_ingress/pin_data[26]`` (RSZ-0064), where a further delay cell would break setup on its ``in_data``
+path; the ECO's HB2xp67 took it to 28.4 ps. Both losses stay inside the 15 ps margin after the tree and at global
+route, and the ECO's 10 ps gives a final +9.59 ps, so neither margin was changed.
+
+Power by group in release 1.4
+-----------------------------
+
+Run: ``make ra-power-groups`` on the working build's final partition, in the workload window of its sign-off run (the
+same window as release 1.3's, 2,119.5 to 2,952 ns, since the RTL and bench are unchanged).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Release 1.3 cells
+     - Release 1.3 (mW)
+     - Release 1.4 cells
+     - Release 1.4 (mW)
+   * - SRAMs (with the fixed 18.4 mW)
+     - 10
+     - 41.926
+     - 10
+     - 41.924
+   * - inserted hold cells
+     - 8,929
+     - 0.971
+     - 2,537
+     - 0.223
+   * - clock network
+     - 1,166
+     - 10.457
+     - 1,185
+     - 10.758
+   * - registers
+     - 9,649
+     - 11.442
+     - 9,649
+     - 11.482
+   * - other logic
+     - 54,221
+     - 10.824
+     - 54,366
+     - 10.986
+   * - total
+     - 73,975
+     - 75.620
+     - 67,747
+     - 75.373
+
+Cell area is 9,628.62 um2 in 67,737 standard cells (release 1.3: 9,997.17 um2 in 73,965), and 14,842 of them are SLVT
+(21.9%; 16.5% of the area). The clock network grew by 0.30 mW: the ingress tree now clocks 1,136 registers through 35
+leaves and nine middle buffers, with delay buffers along its trunk. Other logic grew by 0.16 mW; it now holds the 145 BUFx4
+that drive scan hops over 30 um (``scan: 16 chains stitched again, wire 22305 um before and 28127 um after, 0 cells
+removed, 145 hops buffered``) and the fill step's faster flavors. How the 0.16 mW divides among them was not read.
+
+IR drop inside the partition
+----------------------------
+
+Both rails' worst points moved off the clock buffers. They now lie at the west end of the rows right of bank 7's
+SRAM, around (190.7 to 191.7, 42.1 to 42.4) um: the row's end cap, a filler and bank 7's ``fetch_rdata`` registers
+there. The next points on VSS are 2.46 mV beside them, 2.26 mV at the solution SRAM ``g_half[1]`` and 2.09 mV at a
+register tree leaf, ``clkbuf_leaf_88_clk_regs``; bank 3's and bank 7's old BUFx24 pair no longer appear among the 40
+worst nodes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - Release 1.3 worst point
+     - Release 1.4 worst point
+   * - VDD_RA
+     - 0.389%, 2.73 mV at ``clkbuf_2_3_0_g_bank[3]`` (191.6, 114.2)
+     - 0.355%, 2.49 mV at (190.863, 42.39), a row end right of ``g_bank[7]``'s SRAM
+   * - VSS
+     - 0.382%, 2.67 mV at ``clkbuf_2_3_0_g_bank[7]`` (179.1, 56.7)
+     - 0.361%, 2.53 mV at (190.863, 42.12), the same row end
+
+VDD_RA meets the target of 0.36%; VSS misses it by 0.001 points. The worst point is no longer a clock cell but the
+registers at a row's end beside an SRAM, the pattern that the specification gives for the second layout's drop (rails
+fed from one side only); the strap positions at this point were not read. A clearance for every cell at such row ends,
+or a strap nearer the SRAM's side, was not tried in this release.
+
+Outline and pins
+----------------
+
+Run: ``python3 scripts/compare_lef.py`` on the partition's abstract LEF of release 1.3 (``make ra-floorplan`` and
+``make top-ra-views`` at ff06515, which write it from the floorplan with the same pin script) and the working build's
+(``build/hornby_bira/ra_views/bira_ra.lef``, from the routed partition): ``compare_lef: bira_ra outline 239.058 x
+174.15 um, 760 pins, 1526 pin shapes compared`` and ``compare_lef: PASS outline and every pin equal``. The script failed
+as it must on a copy with one pin shape moved and on one with the outline widened. The top's LEF that ``make
+views-abstract`` wrote equals the committed one.
