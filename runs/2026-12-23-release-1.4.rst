@@ -579,3 +579,65 @@ Run: ``python3 scripts/compare_lef.py`` on the partition's abstract LEF of relea
 174.15 um, 760 pins, 1526 pin shapes compared`` and ``compare_lef: PASS outline and every pin equal``. The script failed
 as it must on a copy with one pin shape moved and on one with the outline widened. The top's LEF that ``make
 views-abstract`` wrote equals the committed one.
+
+Top and flat timing in the working build
+----------------------------------------
+
+``make signoff-top`` on the working build passed every check but [[levels]], which failed only because the partition's
+run had failed [[record]]; [[rebuilt]] found the LEF equal and 0 entries different in each of the sixteen models that
+b86066e commits. ``make flat-timing`` passed (11,018 of 11,018 registers clocked in every mode and corner), ``make
+final-checks`` passed (the counter included, 2,537 cells), and ``make views-check`` passed 140 of 140 comparisons,
+within 3.4 ps (``in_ready[3]``'s output hold at SS), the TAP's ports within 1.5 ps.
+
+The top's worst setup path is ``in_data[362]`` into ``u_ra`` (+94.6 ps at SS, release 1.3: +101.1 ps on
+``in_valid[7]``). Inside the partition the same input is its worst setup path (+14.4 ps into
+``g_ingress[5].u_ingress/pin_data[42]``), and it passes two HB4xp67_R hold cells, 104 ps each at SS in a separate
+OpenSTA run on the final partition with the function SDC and SPEF, which read the path's slack as +8.0 ps without the
+sign-off run's port setup. How much of the 6.5 ps that the top lost comes from these cells, and how much from the
+ingress registers' clock arrival, was not traced.
+
+Margins before and after
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Margin
+     - Release 1.3
+     - Release 1.4 (working build)
+   * - partition setup at SS
+     - +13.8 ps
+     - +14.4 ps
+   * - partition hold at FF / SS
+     - +8.4 / +23.0 ps
+     - +9.6 / +22.8 ps
+   * - partition shift and capture setup at SS
+     - +5.67 ns
+     - +5.57 ns (``scan_in[15]`` into chain 15's first flop, 142 um from its pin)
+   * - partition port skew at SS / FF
+     - 62.2 / not recorded ps
+     - 34.8 / 28.0 ps
+   * - top setup at SS
+     - +101.1 ps
+     - +94.6 ps
+   * - top hold at FF / SS
+     - +10.1 / +37.5 ps
+     - +11.9 / +39.7 ps
+   * - top shift and capture setup at SS
+     - +4.97 ns at the registers, +1.78 ns at ``tdo``
+     - +4.98 ns at the registers, +1.78 ns at ``tdo_en``
+   * - top port skew (clk) at SS / FF
+     - 46.9 / not recorded ps
+     - 48.5 / 38.7 ps
+   * - flat timing setup at SS / hold at FF
+     - +27.9 / +8.4 ps
+     - +51.7 / +9.7 ps
+   * - top static IR on VSS / VDD / VDD_RA
+     - 1.93% / 1.07% / 0.34%
+     - 1.93% (1.9274%) / 1.11% / 0.34%
+   * - partition static IR on VDD_RA / VSS
+     - 0.389% / 0.382%
+     - 0.355% / 0.361%
+   * - ``make views-check``
+     - 140 of 140, within 3.4 ps
+     - 140 of 140, within 3.4 ps

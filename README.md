@@ -72,6 +72,21 @@ HB4xp67 delay cells; the partition's own worst setup path is an `in_data` input 
 limited by `scan_in[15]` into the first flop of chain 15, which the restitch chose 142 um from its pin for its clock
 arrival. None of these causes was traced further.
 
+Open at release 1.4, each with its record in `runs/2026-12-23-release-1.4.rst`:
+
+* The three misses above.
+* The global route step's setup pass swapped 83 HB4xp67 hold cells on `in_data` for BUFx4_ASAP7_75t_SL: its threshold
+  swap treats a delay cell as a buffer, and the dont-use list does not bar the SL buffer. They are counted as hold cells.
+  The fill step's setup swaps moved 86 HB4xp67 from R to L, which stay in the set that hold repair may use.
+* The restitched scan chains are 26% longer in wire (22.3 to 28.1 mm) and need 145 BUFx4 on hops over 30 um.
+* The route step's ECO (21 instances new or changed, three of them HB2xp67 cells) had the router run over the whole partition again for 30
+  minutes.
+* The counter gives no mean clock spread over the input ports as one class, only each port's own.
+* `cts_split_sinks` in `flow/scripts/cts_hooks.tcl` is not called by the flow.
+* `duplicates` lists two pairs: `scripts/hold_setup.tcl` and `scripts/power_groups.tcl` each list the kit's Liberty
+  files of one corner (FF and TT) in the same shape, and `scripts/power_groups.tcl` and `scripts/flat_timing.tcl` share
+  eight lines that read the annotation report. Left as they are.
+
 ### Release 1.3
 
 `make signoff SIGNOFF_FLAGS=--record` at 055a516, from an empty `build/` (`runs/2026-12-22-release-1.3.rst`):
