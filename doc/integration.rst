@@ -522,7 +522,7 @@ Results
 -------
 
 The figures below are those of release 1.4: the partition and the top built by ``make signoff`` from an empty
-``build/`` at REC_COMMIT, and the release runs on the same databases (``runs/2026-12-23-release-1.4.rst``). Each names the
+``build/`` at b86066e, and the release runs on the same databases (``runs/2026-12-23-release-1.4.rst``). Each names the
 run that made it. Release 1.3's figures are in ``runs/2026-12-22-release-1.3.rst`` and the README's release 1.4
 targets table, release 1.2's in ``runs/2026-12-21-release-1.2.rst``, release 1.1's in ``runs/2026-12-21-release-1.1.rst``, release 1.0's in
 ``runs/2026-12-21-release.rst``.
@@ -534,8 +534,8 @@ targets table, release 1.2's in ``runs/2026-12-21-release-1.2.rst``, release 1.1
      - What was run
      - Record
    * - top sign-off
-     - ``signoff run signoff/hornby_bira.toml --release`` at REL_COMMIT on the top that ``make signoff`` built from an
-       empty ``build/`` at REC_COMMIT, whose own run of the same configuration passed
+     - ``signoff run signoff/hornby_bira.toml --release`` at 215afef on the top that ``make signoff`` built from an
+       empty ``build/`` at b86066e, whose own run of the same configuration passed
      - Release 1.4 runs (``runs/2026-12-23-release-1.4.rst``)
    * - partition sign-off
      - ``signoff run signoff/bira_ra.toml --release`` on the partition that the same ``make signoff`` built

@@ -604,7 +604,7 @@ Margins before and after
 
    * - Margin
      - Release 1.3
-     - Release 1.4 (working build)
+     - Release 1.4 (working build, equal in make signoff at b86066e)
    * - partition setup at SS
      - +13.8 ps
      - +14.4 ps
@@ -641,3 +641,32 @@ Margins before and after
    * - ``make views-check``
      - 140 of 140, within 3.4 ps
      - 140 of 140, within 3.4 ps
+
+make signoff at b86066e
+-----------------------
+
+Run: ``make signoff SIGNOFF_FLAGS=--record`` at b86066e, which commits the working build's sixteen models, in a fresh
+clone with an empty ``build/`` and the locked limits beside it, from 08:32 to 11:01. The working build's sign-off runs
+of the top and its flat timing and final checks ran beside it until 08:56.
+
+.. code-block:: text
+
+   PASS ra-final 6290 s
+   PASS top-final 1691 s
+   PASS signoff-ra 1232 s
+   PASS signoff-top 978 s
+   PASS flat-timing 158 s
+   PASS final-checks 542 s
+   signoff: PASS every step passed
+
+.. code-block:: text
+
+   SIGNOFF PASS bira_ra: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+   SIGNOFF PASS hornby_bira: 30 passed; not applicable: frozen, antenna, faults, record
+
+The partition's synthesis netlist, ``4_cts.odb``, ``5_1_grt.odb``, final DEF and final netlist are the same bytes as
+the working build's (``cmp``), and its final SPEF differs only in its date line. Every figure of both levels' sign-off
+reports (113 of the partition, 150 of the top), the flat timing summary and the counter's total (2,537) equal the
+working build's, so the figures above stand for this run too. ``--record`` rewrote ten rows of ``runs/signoff.csv``,
+which 215afef commits with the routed layouts in ``doc/images/``. ``make views-check`` on this run's databases passed
+140 of 140 comparisons, with the same log as the working build's.

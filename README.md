@@ -6,7 +6,7 @@ repair for every memory, compresses the solutions into a fuse image, and at boot
 repair rings. It is built in ASAP7 for 800 MHz at SS (0.63 V, 100 C) as two levels: the switched analysis partition
 `bira_ra` on VDD_RA and the always-on top `hornby_bira` on VDD, with 11 SRAM macros.
 
-![Routed top level of release 1.3, from `make signoff` at 055a516](doc/images/hornby_bira_routed.png)
+![Routed top level of release 1.4, from `make signoff` at b86066e](doc/images/hornby_bira_routed.png)
 
 The routed partition is in [doc/images/bira_ra_routed.png](doc/images/bira_ra_routed.png).
 
@@ -20,7 +20,7 @@ The RTL was frozen at commit 70d0ff9, with three allocation engines. Two changes
 reason in the specification's section on RTL freeze: the TAP no longer clears the image access from `trst_n`
 (review case D6), and the dispatcher's idle assertion starts at the first reset.
 
-Release 1.4 hands over a new partition layout on the same RTL, outline and pins, and the top rebuilt on it
+Release 1.4 (tag `release-1.4`, commit 215afef) hands over a new partition layout on the same RTL, outline and pins, and the top rebuilt on it
 (`runs/2026-12-23-release-1.4.rst`). Its hold cells are 2,537 against release 1.3's 8,929, taken out at their causes:
 delay cells in the hold passes, the ingress tree on every register of the ingress slices, and the scan chains stitched
 again by clock arrival after the tree. Its power, cell area, partition port skew and partition setup and hold margins
@@ -34,10 +34,25 @@ are written in a fixed order (`runs/2026-12-22-release-1.3.rst`). Release 1.2 an
 
 ### Release 1.4
 
-RELEASE_RUNS
+`make signoff SIGNOFF_FLAGS=--record` at b86066e, from an empty `build/` in a fresh clone with the locked limits
+beside it, from 08:32 to 11:01 (`runs/2026-12-23-release-1.4.rst`):
+
+* `bira_ra` **SIGNOFF PASS**: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record.
+* `hornby_bira` **SIGNOFF PASS**: 30 passed, [[rebuilt]] included; not applicable: frozen, antenna, faults, record.
+* `make flat-timing` PASS (11,018 of 11,018 registers clocked in every mode and corner) and `make final-checks` PASS,
+  the hold cell counter included (2,537 cells, within 4,464).
+
+The build repeats the working build of the same flow: the synthesis netlist, `4_cts.odb`, `5_1_grt.odb`, the final
+DEF and netlist of the partition are the same bytes, its SPEF differs only in its date line, and every figure of both
+sign-off runs and the flat timing summary are equal. 215afef commits the figures that `--record` wrote. On the same
+databases, with the configuration, empty pending list and committed views of 215afef:
+
+RELEASE_VERDICTS
+* `make views-check` PASS: 140 of 140 comparisons within 3.4 ps, at every port group, mode and corner; the TAP within
+  1.5 ps.
 
 Release 1.4's targets, against release 1.3 (figures of release 1.3 from its `make signoff` at 055a516 and
-`runs/2026-12-23-release-1.4.rst`; of release 1.4 from FIGURE_RUN):
+`runs/2026-12-23-release-1.4.rst`; of release 1.4 from `make signoff SIGNOFF_FLAGS=--record` at b86066e from an empty `build/`, whose figures equal the working build's):
 
 | Target | Release 1.3 | Release 1.4 | Met |
 |---|---|---|---|
@@ -63,7 +78,7 @@ Release 1.4's targets, against release 1.3 (figures of release 1.3 from its `mak
 | top shift and capture | setup +4.97 ns, hold +10.1 ps at FF | setup +4.98 ns, hold +11.9 ps at FF | yes |
 | flat timing, every register clocked | setup +27.9 ps, hold +8.4 ps; 11,018 of 11,018 | setup +51.7 ps, hold +9.7 ps; 11,018 of 11,018 | yes |
 | top VSS drop, not above 1.93% | 1.93% | 1.93% (13.5 mV, 1.9274%) | yes |
-| `make views-check` | 140 of 140 | VIEWS_CHECK | |
+| `make views-check` | 140 of 140 | 140 of 140, within 3.4 ps; the TAP within 1.5 ps | |
 | partition outline and pins | | equal to release 1.3's (`scripts/compare_lef.py`, 760 pins) | yes |
 
 Each miss had one attempt in this release. The VSS point is no longer a clock cell but the registers at a row's end
@@ -166,7 +181,9 @@ Verdicts of the whole runs (`signoff run --record`), with the sign-off configura
   `runs/signoff.csv`.
 
 The figures in the table below come from the runs of release 1.3 (`make signoff` at 055a516 from an empty `build/`,
-`runs/2026-12-22-release-1.3.rst`), unless the row names another run. Release 1.2's signed-off figures are in
+`runs/2026-12-22-release-1.3.rst`), unless the row names another run. The table was not rewritten for release 1.4:
+release 1.4's figures for the rows that it changed are in its targets table above and in
+[doc/integration.rst](doc/integration.rst), from its `make signoff` at b86066e. Release 1.2's signed-off figures are in
 `runs/2026-12-21-release-1.2.rst`.
 
 ### Release 1.0
