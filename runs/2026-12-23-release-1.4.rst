@@ -670,3 +670,18 @@ reports (113 of the partition, 150 of the top), the flat timing summary and the 
 working build's, so the figures above stand for this run too. ``--record`` rewrote ten rows of ``runs/signoff.csv``,
 which 215afef commits with the routed layouts in ``doc/images/``. ``make views-check`` on this run's databases passed
 140 of 140 comparisons, with the same log as the working build's.
+
+Release runs
+------------
+
+Run: ``signoff run signoff/bira_ra.toml --release -j 7`` and ``signoff run signoff/hornby_bira.toml --release -j 7``
+side by side, from 11:44 to 12:04, in a clone of 215afef with the locked limits beside it, on the databases of the
+``make signoff`` at b86066e (each with an ``--out`` of its own; the top's [[levels]] read that ``make signoff``'s
+partition run):
+
+.. code-block:: text
+
+   SIGNOFF PASS bira_ra: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+   SIGNOFF PASS hornby_bira: 31 passed; not applicable: frozen, antenna, faults
+
+``release-1.4`` was set at 215afef after these runs.

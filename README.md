@@ -47,7 +47,8 @@ DEF and netlist of the partition are the same bytes, its SPEF differs only in it
 sign-off runs and the flat timing summary are equal. 215afef commits the figures that `--record` wrote. On the same
 databases, with the configuration, empty pending list and committed views of 215afef:
 
-RELEASE_VERDICTS
+* `signoff run --release`: `bira_ra` **SIGNOFF PASS**, 28 passed; not applicable: frozen, antenna, rebuilt, levels,
+  goals, faults. `hornby_bira` **SIGNOFF PASS**, 31 passed; not applicable: frozen, antenna, faults.
 * `make views-check` PASS: 140 of 140 comparisons within 3.4 ps, at every port group, mode and corner; the TAP within
   1.5 ps.
 
