@@ -267,9 +267,9 @@ The test command, which CI runs through `.ci/run`:
 It runs the reference model's self-test, `signoff run --only lock,design,bench,coverage,mutants` at both levels, the
 partition's flow through global placement with its constraint, macro and supply checks, `signoff run --early` at both
 levels, and the floorplan and scan target check with its negative test. The benches of the two levels and the
-partition's placement run side by side, five cores each. On a clean clone at commit 036df71, with an empty HOME,
-it passed in 425 s (7.1 minutes) on this 15-core machine with nothing beside it. The commit after 036df71 changes the
-README only. At bcbc8c2 it had failed: under `make -j3` the flow's Makefile ran the top's synthesis twice at once, and
+partition's placement run side by side, five cores each. On a clean clone at commit 1832c9c, with an empty HOME,
+it passed in 484 s (8.1 minutes) on this 15-core machine with nothing beside it; the commit after 1832c9c changes the
+README only. At 036df71 it had passed in 425 s. At bcbc8c2 it had failed: under `make -j3` the flow's Makefile ran the top's synthesis twice at once, and
 one run read the other's `mem.json` cut short. 036df71 runs the flow's Makefile with `-j1`.
 
 Other targets:
