@@ -178,20 +178,22 @@ Every port is driven by a BUFx4_ASAP7_75t_R and loads 5 fF. Budgets count from t
 Ingress channels
 ~~~~~~~~~~~~~~~~
 
-A record moves at a clk edge where ``in_valid[c]`` and ``in_ready[c]`` are both 1. The sender may present a new record in
-every cycle. ``in_ready`` is a registered output. It is 0 while the clk reset is asserted, while the analysis domain is
-isolated or in reset, while LOG_STALE is set, and from an accepted START until the records accepted before it are merged.
-It also falls when the slice or its bank is congested. The records of one channel are merged in the order in which they
-were accepted, and a memory's records normally arrive on one channel. Records for one memory from several channels are
-merged in the order of the bank's round-robin arbiter. That order sets the slots of the memory's cells, and the search
-takes cells in slot order, so it can change which of several valid repairs is found, but never whether one is found.
-When two channels send the same cell, the first merge appends it and the second drops it.
+A record moves at a clk edge where ``in_valid[c]`` and ``in_ready[c]`` are both 1. The sender may present a new record
+in every cycle. A record that has not moved may be changed or withdrawn. ``in_ready`` is a registered output. It is 0
+while the clk reset is asserted, while the analysis domain is isolated or in reset, while LOG_STALE is set, and from an
+accepted START until the records accepted before it are merged. It also falls when the slice or its bank is congested.
+The records of one channel are merged in the order in which they were accepted, and a memory's records normally arrive
+on one channel. Records for one memory from several channels are merged in the order of the bank's round-robin arbiter.
+That order sets the slots of the memory's cells, and the search takes cells in slot order, so it can change which of
+several valid repairs is found, but never whether one is found. When two channels send the same cell, the first merge
+appends it and the second drops it.
 
 Fuse port
 ~~~~~~~~~
 
 A word moves at a clk edge where ``fuse_valid`` and ``fuse_ready`` are both 1. ``fuse_ready`` is 1 while the loader is armed
-and has accepted fewer than 512 words, and 0 during the clk reset.
+and has accepted fewer than 512 words, and 0 during the clk reset. It also falls ahead of an odd word while the loader's
+previous image write waits for the image port.
 
 Repair rings
 ~~~~~~~~~~~~
@@ -232,10 +234,11 @@ and Shift-DR.
      - 1 bit
 
 The instruction register is 4 bits and captures 0001. The FUSE data register is shifted with bit 0 first. Bits 63:0 are
-data, bits 71:64 the image word address and bit 72 the write flag. Capture-DR loads the write flag as 0, the address of the
-last access and the data that the last read returned. Update-DR starts an access: a write stores bits 63:0 at the address,
-and a read fetches the word for the next Capture-DR. An Update-DR while the previous access is still pending is ignored.
-At 25 MHz an access completes long before the next Capture-DR can come.
+data, bits 71:64 the image word address and bit 72 the write flag. Capture-DR loads the write flag as 0, the address of
+the last access and the data that the last read returned. ``trst_n`` clears the captured address to 0 and keeps the
+data. Update-DR starts an access: a write stores bits 63:0 at the address, and a read fetches the word for the next
+Capture-DR. An Update-DR while the previous access is still pending is ignored. At 25 MHz an access completes long
+before the next Capture-DR can come.
 
 Partition ports
 ---------------
@@ -305,7 +308,7 @@ corresponding top pin, and all others on its west edge. Every output is register
    * - ``sts_busy``
      - out
      - 1
-     - analysis or compression active
+     - RA_STATUS.BUSY, one cycle later (TOP_STATUS.RA_BUSY at the top)
    * - ``sol_req``
      - in
      - 1
@@ -335,12 +338,17 @@ corresponding top pin, and all others on its west edge. Every output is register
      - 64
      - image word
 
+The top has one access in flight. After ``ctl_valid`` or ``sol_req``, neither comes again before ``sts_rvalid`` or
+``sol_valid``.
+
 Registers
 ---------
 
-Addresses are byte addresses on the register port. Unlisted addresses read 0 and ignore writes. Reset values apply after
-the reset of the register's domain. The registers at 0x0200 and above are in the analysis domain. While the domain is
-isolated or in reset they read 0 and ignore writes.
+Addresses are byte addresses on the register port. Unlisted addresses read 0 and ignore writes. The unlisted word
+addresses from 0x0200 to 0x02FC complete as the analysis domain's registers do, all others in two cycles. Bits that no
+field names read 0 and ignore writes, and the write-only registers read 0. Reset values apply after the reset of the
+register's domain. The registers at 0x0200 and above are in the analysis domain. While the domain is isolated or in
+reset they read 0 and ignore writes.
 
 .. list-table::
    :header-rows: 1
@@ -364,8 +372,8 @@ isolated or in reset they read 0 and ignore writes.
      - TOP_STATUS
      - clk
      - RO
-     - 0 FUSE_ARMED, 1 FUSE_DONE, 2 SHIFT_BUSY, 3 ISO_CLK, 4 SOL_VALID, 5 RA_BUSY (analysis or compression
-       active, 0 while isolated)
+     - 0 FUSE_ARMED, 1 FUSE_DONE, 2 SHIFT_BUSY, 3 ISO_CLK, 4 SOL_VALID (SOL_ROWS and SOL_COLS hold the solution of
+       SOL_ADDR), 5 RA_BUSY (analysis or compression active, 0 while isolated)
    * - 0x0104
      - TOP_COMMAND
      - clk
@@ -375,17 +383,17 @@ isolated or in reset they read 0 and ignore writes.
      - SOL_ADDR
      - clk
      - RW
-     - 8:0 memory; a write starts a solution read
+     - 8:0 memory (reset 0); a write starts a solution read
    * - 0x010C
      - SOL_ROWS
      - clk
      - RO
-     - 19:0 solution bits 19:0
+     - 19:0 solution bits 19:0 (reset 0)
    * - 0x0110
      - SOL_COLS
      - clk
      - RO
-     - 13:0 solution bits 33:20
+     - 13:0 solution bits 33:20 (reset 0)
    * - 0x0200
      - RA_STATUS
      - analysis
@@ -481,10 +489,11 @@ CLEAR and START are refused, and CMD_REFUSED is set, in these cases:
 * START with LAST_RING below FIRST_RING,
 * CLEAR and START in one write.
 
-An accepted CLEAR sets LOG_STALE and CLEARING at once, so ``in_ready`` falls and START is refused. Records already held in
-the ingress slices and the crossbar are discarded, not merged. The banks then zero every word and has-fail flag in 64
-cycles. MALFORMED, RECORDS, INGRESS_LATENCY_MAX and FIRST_STEP are zeroed, IMAGE_NEXT becomes 1 and image word 0 is written
-as 0. LOG_STALE and CLEARING fall when the last word has been zeroed.
+An accepted CLEAR sets LOG_STALE and CLEARING at once, so ``in_ready`` falls and START is refused. Records already held
+in the ingress slices and the crossbar are discarded, not merged. Records accepted up to the edge at which ``in_ready``
+falls are discarded too. The banks then zero every word and has-fail flag in 64 cycles. MALFORMED, RECORDS,
+INGRESS_LATENCY_MAX and FIRST_STEP are zeroed, IMAGE_NEXT becomes 1 and image word 0 is written as 0. LOG_STALE and
+CLEARING fall when the last word has been zeroed. CLEAR leaves DONE as it is.
 
 An accepted START latches RANGE, clears DONE, MEMORIES_FAILING, MEMORIES_UNREPAIRABLE, MEMORY_CYCLES_MAX and
 ANALYSIS_CYCLES, and sets BUSY. Dispatch begins once every record accepted before START has been merged. BUSY falls and

@@ -235,7 +235,7 @@ not been fetched yet is included, and one for a memory already fetched is logged
 Allocation engines
 ~~~~~~~~~~~~~~~~~~
 
-The partition has ENGINES engines (a parameter from 3 to 6, default 4). An engine takes one memory's word and finds its
+The partition has ENGINES engines (a parameter from 3 to 6, default 3). An engine takes one memory's word and finds its
 solution as follows. The model (``model/bira_model.py``) gives the same solution for every word, and the testbench
 checks every memory against it.
 
@@ -325,9 +325,11 @@ Each segment word carries one nonzero solution.
 A ring whose 64 solutions are all zero gets no segment. The compressor appends the segment of each analysed ring at
 IMAGE_NEXT and then rewrites word 0 from its own copy of the table. CLEAR sets IMAGE_NEXT to 1 and writes word 0 as 0, so
 rings that are not analysed afterwards have no segment. Because each nonzero solution takes exactly one word, the 255 words
-after word 0 always hold 255 repaired or unrepairable memories, however they are spread over the rings. If a word would go
-beyond word 255, it is not written, IMAGE_FULL and IMAGE_OVERFLOW are set, the ring's table entry keeps its old value,
-and the analysis still completes.
+after word 0 hold 255 repaired or unrepairable memories when each ring is analysed once after CLEAR. A ring analysed
+again gets a new segment, and the words of its earlier one stay used until CLEAR. If a word would go beyond word 255, it
+is not written, IMAGE_FULL and IMAGE_OVERFLOW are set, the ring's table entry keeps its old value, and the analysis
+still completes. From then until CLEAR the compressor writes nothing, word 0 included, and IMAGE_NEXT stays at 256. An
+image filled exactly to word 255 leaves IMAGE_FULL at 0.
 
 The compressor runs behind the dispatcher, so logging, analysis and compression can all be active at once. It reads
 at most one solution every other cycle, which leaves the solution store's register reads a free cycle and is still
@@ -339,7 +341,8 @@ Fuse loader
 
 At boot the fuse loader takes 512 words of 32 bits from the fuse controller's port. Word 2i is bits 31:0 of image word i
 and word 2i+1 is bits 63:32, and the image word is written after its second half. The loader is armed when ``rst_n`` is
-released and by TOP_COMMAND.RELOAD. After the 512th word it sets FUSE_DONE and starts the ring shift.
+released and by TOP_COMMAND.RELOAD. After the 512th word it sets FUSE_DONE and starts the ring shift. FUSE_ARMED falls
+with the 512th word. RELOAD clears FUSE_DONE, and the release of ``rst_n`` arms the loader with FUSE_DONE at 0.
 
 Repair rings
 ~~~~~~~~~~~~
@@ -347,7 +350,8 @@ Repair rings
 Memory m sits on ring m[8:6] at position m[5:0]. The decompressor keeps one cursor for each ring and serves all eight
 rings at once. For each ring it reads the start from word 0, emits Z zero solutions and then the solution of each segment
 word, and after the LAST word emits zeros up to position 63. It stops at position 64 whatever the words say, so a blank or
-corrupt image cannot hang it. A start of 0 gives 64 zero solutions, which is what a new part with blank fuses needs.
+corrupt image cannot hang it. A cursor that passes word 255 goes on at word 0. A start of 0 gives 64 zero solutions,
+which is what a new part with blank fuses needs.
 
 Each ring shifts on ``ring_data`` while ``ring_shift`` is 1, one bit per clk cycle. The word of position 0 goes first,
 each word with bit 0 first, 2176 bits in all. After the last bit, ``ring_update`` is 1 for exactly one cycle with
@@ -383,13 +387,13 @@ Throughput and sizes
      - 8 records every 2 cycles
      - each bank merges one record every 2 cycles (a read and a write), and records spread evenly over 8 banks
    * - analysis rate
-     - one memory every 10 cycles
-     - four engines at 40 cycles each
+     - one memory every 40 / ENGINES cycles (13.3 at three engines)
+     - ENGINES engines at 40 cycles each
    * - solution
      - 34 bits
      - 2 x (1 + 9) + 2 x (1 + 6)
    * - fuse image
-     - 256 x 64 bits, 255 repaired memories guaranteed
+     - 256 x 64 bits, 255 repaired memories, each ring analysed once after CLEAR
      - word 0 is the table, one word per nonzero solution
    * - ring stream
      - 2176 bits per ring
