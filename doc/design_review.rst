@@ -2,7 +2,8 @@ Hornby-BIRA design review
 =========================
 
 The plan was reviewed against the requirements before any design work. Each finding below was worked through as a
-concrete case, and the plan was fixed before the RTL was written. A second review later added cases D1 to D5, the first sign-off run found D6, the work towards release 1.3 added T1 to T6, and the work towards release 1.4 added H1 to H5. The last
+concrete case, and the plan was fixed before the RTL was written. A second review later added cases D1 to D5, the first sign-off run found D6, the work towards release 1.3 added T1 to T6, the work towards release 1.4 added H1 to H5, and
+the top-level RTL changes of release 1.5 added F1 to F3. The last
 column names the testbench run (``+test=NAME`` of ``tb/hornby_bira_tb.sv``) or the script that covers each row.
 
 .. list-table::
@@ -249,3 +250,28 @@ column names the testbench run (``+test=NAME`` of ``tb/hornby_bira_tb.sv``) or t
        adjacent rows are moved at most 10 um to stand 5 um apart.
      - IR check of the partition's ``signoff run``, worst point of each rail before and after
        (``runs/2026-12-23-release-1.4.rst``)
+   * - F1
+     - A FUSE read finishes, and ``rst_n`` alone is then pulsed. ``bira_tap_clk`` cleared the read word on its reset
+       while the acknowledge toggle stayed put, so the next Capture-DR loaded data 0, and one near the clearing clk edge
+       could take a mix of old bits and zeros. ``bira_cfg_clk`` cleared the register bridge's read word the same way,
+       in the two to three cfg_clk cycles before ``bira_cfg`` loads it.
+     - high
+     - Each read word changes only in a clk edge that moves its acknowledge toggle: at the end of an access, or with 0
+       where a clk reset or the hold after it answers a pending access. A toggle moved by ``trst_n`` keeps the FUSE
+       word. The crossing reasons of both words in the top's sign-off configuration say so.
+     - run ``reset_clk``: six FUSE reads finished before ``rst_n``, two cut off by it, and a TOP_STATUS read with
+       ``rst_n`` falling at 33 offsets; runs ``reset_clk`` and ``reset_tap``: ``trst_n`` keeps the data
+   * - F2
+     - An access to IDENT or CTRL raised in the first cycle after ``cfg_rst_n`` waited for the four-cycle window that
+       serves the clk side's toggle receiver, and took five cycles against two.
+     - medium
+     - The window holds back only accesses that cross to clk.
+     - run ``reset_cfg``: IDENT and CTRL reads and CTRL writes raised after edges 3 to 9 after the release
+   * - F3
+     - A ring asked the image reader for its next segment word only after the current word's last bit, so a ring with
+       63 segment words paused four cycles before each word after the first and took 2,424 cycles against 2,176.
+     - medium
+     - Each ring reads its next word into a buffer of its own while the current one shifts, and the reader takes the
+       rings' requests in turn, three cycles a word.
+     - run ``capacity``: rings 0 to 3 with 63 words each, and all eight rings with 31 words each, no pause and
+       2,176 cycles on every ring

@@ -423,9 +423,10 @@ TOP_STATUS.FUSE_DONE and starts the ring shift.
 
 Memory m sits on ring m[8:6] at position m[5:0]. Each ring shifts 2176 bits (64 words of 34 bits), one bit per clk cycle
 while ``ring_shift[r]`` is 1. The word of position 0 goes first, bit 0 first, so position 0 is the far end of the ring.
-Then ``ring_update[r]`` is 1 for one cycle with ``ring_shift[r]`` at 0. The eight rings shift in parallel, and a shift
-takes 2.7 us. ``ring_data[r]`` is 0 while ``ring_shift[r]`` is 0. TOP_COMMAND.SHIFT shifts the image out again without
-a reload, and is ignored while SHIFT_BUSY is 1.
+Then ``ring_update[r]`` is 1 for one cycle with ``ring_shift[r]`` at 0. The eight rings shift in parallel, start up to 21
+cycles apart, and a shift takes 2.7 us with the image port otherwise idle (Repair rings in the specification).
+``ring_data[r]`` is 0 while ``ring_shift[r]`` is 0. TOP_COMMAND.SHIFT shifts the image out again without a reload, and
+is ignored while SHIFT_BUSY is 1.
 
 Programming through the TAP
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -208,8 +208,9 @@ The requester raises ``cfg_req`` with ``cfg_write``, ``cfg_addr`` and ``cfg_wdat
 is 1. ``cfg_ack`` is 1 for exactly one cycle, and ``cfg_rdata`` is valid in that cycle (0 for a write). The requester drops
 ``cfg_req`` in the cycle after the acknowledge, or keeps it high with new fields to start the next access in that cycle.
 ``cfg_ack`` stays 0 while the register port's reset is asserted. An access to a cfg_clk register completes in two cycles.
-An access to a clk-domain register crosses to clk and back, and completes within 12 cfg_clk cycles. While the clk domain
-is in reset, such an access completes with read data 0 and no effect.
+An access to a clk-domain register crosses to clk and back, and completes within 12 cfg_clk cycles. Such an access that
+the clk side has finished before ``rst_n`` is asserted returns its data. One still in progress when the reset asserts,
+or arriving during it or in the four clk cycles after it, completes with read data 0 and no effect.
 
 TAP
 ~~~
@@ -237,8 +238,8 @@ The instruction register is 4 bits and captures 0001. The FUSE data register is 
 data, bits 71:64 the image word address and bit 72 the write flag. Capture-DR loads the write flag as 0, the address of
 the last access and the data that the last read returned. ``trst_n`` clears the captured address to 0 and keeps the
 data. Update-DR starts an access: a write stores bits 63:0 at the address, and a read fetches the word for the next
-Capture-DR. An Update-DR while the previous access is still pending is ignored. At 25 MHz an access completes long
-before the next Capture-DR can come.
+Capture-DR. An Update-DR while the previous access is still pending is ignored. A FUSE access that ``rst_n`` cuts off
+captures data 0. At 25 MHz an access completes long before the next Capture-DR can come.
 
 Partition ports
 ---------------

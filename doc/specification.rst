@@ -86,12 +86,14 @@ Clocks
 The three clocks are asynchronous to each other. Every crossing sits at the top level, in the always-on region, so
 ``bira_ra`` has one clock and a purely synchronous boundary. A register access that targets a clk-domain register crosses
 as held fields (address, write flag, write data) qualified by one synchronized toggle, and its acknowledge returns as a
-toggle with held read data. TAP accesses to the fuse image cross the same way. Single status bits cross through
-two-flop synchronizers.
+toggle with held read data. The read data changes only in the clk edge that moves the acknowledge toggle. TAP accesses
+to the fuse image cross the same way. Single status bits cross through two-flop synchronizers.
 
 A toggle receiver must not act on a toggle that changed because the sender was reset. While either domain of a crossing is
 in reset, and for four receiver cycles after, the receiver copies the synchronized toggle into its previous-value flop and
-issues nothing. The other domain's reset is synchronized into the receiver's clock for this purpose.
+issues nothing. The other domain's reset is synchronized into the receiver's clock for this purpose. These four cycles
+hold back only accesses that cross, so the register port answers for its cfg_clk registers from the first cycle after
+its reset.
 
 Clock gates are ICG cells behind the wrapper ``bira_clock_gate``, with a test enable driven by ``test_mode``. Each engine
 and each fail-log bank has its own gate.
@@ -138,8 +140,9 @@ A reset of one domain alone
 ``rst_n`` alone
   resets all clk logic at both levels. The partition comes out of reset with LOG_STALE set. The register file, ISO,
   RA_RESET and the SRAM contents are kept. A ring shift in progress is abandoned without ``ring_update``, so the memories
-  keep their previous repair registers. The fuse loader is armed again when the reset ends. A register access to a
-  clk-domain register that is pending or arrives during the reset completes with read data 0 and no effect.
+  keep their previous repair registers. The fuse loader is armed again when the reset ends. A register or FUSE access
+  that the clk side has finished before the reset returns its data. One still in progress when the reset asserts, or
+  arriving during it or in the four clk cycles after it, completes with read data 0 and no effect.
 ``cfg_rst_n`` alone
   sets ISO and RA_RESET at once, which isolates and resets the analysis domain, and resets the register file. The clk
   side issues no access for a toggle that moved because of this reset. After it, the partition reports LOG_STALE.
@@ -358,6 +361,19 @@ each word with bit 0 first, 2176 bits in all. After the last bit, ``ring_update`
 ``ring_shift`` at 0. Position 0 is therefore the far end of the ring, the last register on it. ``ring_data`` is 0 whenever
 ``ring_shift`` is 0. A ring shift takes 2176 cycles (2.7 us) and the rings run in parallel. The shift starts after a fuse
 reload or with TOP_COMMAND.SHIFT.
+
+The decompressor reads word 0 first and then the first word of each ring that has a segment, in ring order and three
+cycles a word. A ring without a segment starts shifting two cycles after word 0 arrives. The first ring with a segment
+starts four cycles after that, and each further one three cycles after the one before, so with eight segments ring 7
+starts 21 cycles after ring 0. While a ring shifts a word, its next segment word is read into a buffer of its own. The
+reader takes the rings' requests in turn, so a word waits for at most one word of each other ring, 24 cycles in all,
+while the word before it takes at least 34 cycles to shift. With the image port otherwise idle, no ring pauses.
+
+The compressor, the fuse loader and the TAP come before the decompressor at the image port. A ring can therefore pause,
+with ``ring_shift`` at 0, while they take the port from the waiting reader, and each such cycle lengthens that ring's
+shift by at most one cycle. The bits and ``ring_update`` are unchanged. A shift takes at most 2176 cycles plus the number
+of image accesses that the three make during it. A fuse reload makes 256 and a TAP access one, so a reload during an
+analysis can lengthen a shift by at most 256 cycles plus one for each word that the compressor writes meanwhile.
 
 Register port and TAP
 ~~~~~~~~~~~~~~~~~~~~~
@@ -726,3 +742,16 @@ These RTL changes were made after the freeze:
    * - ``rtl/bira_dispatch.sv``
      - The check that a loaded engine is idle starts at the first reset. The netlist is unchanged.
      - the top's gate-level simulation from a random start, in which the partition ran unreset for two cycles
+   * - ``rtl/bira_tap_clk.sv``, ``rtl/bira_cfg_clk.sv``
+     - The read word of the FUSE register and of the register bridge changes only in the clk edge that moves its
+       acknowledge toggle. ``rst_n`` no longer clears it, so a finished access keeps its data through the reset, and an
+       access that the reset cuts off reads 0.
+     - A FUSE read finished before ``rst_n`` captured 0, and the TCK and cfg_clk sides could take the word while the
+       reset changed it.
+   * - ``rtl/bira_cfg.sv``
+     - The four cycles after the register port's reset hold back only clk-domain accesses.
+     - An access to IDENT or CTRL in the first cycle after ``cfg_rst_n`` took five cycles, against two.
+   * - ``rtl/bira_ring_out.sv``
+     - Each ring reads its next segment word while the current one shifts, into a word buffer of its own, and the image
+       reader can take a new request in the cycle of a delivery.
+     - A ring paused four cycles before each segment word after the first, so a shift took up to 2,424 cycles.

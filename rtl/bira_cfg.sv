@@ -54,7 +54,8 @@ module bira_cfg #(
   );
 
   // Ignore the acknowledge toggle for four cycles after reset, while the clk
-  // side copies the cleared request toggle back.
+  // side copies the cleared request toggle back. cfg_clk registers do not
+  // wait for it.
   always_ff @(posedge cfg_clk) begin
     if (!rst_n) begin
       window <= 3'd4;
@@ -74,9 +75,9 @@ module bira_cfg #(
 
   // A request is taken one cycle after cfg_ack at the earliest, because
   // cfg_req is still high for the finished access in the acknowledge cycle.
-  assign start = active && cfg_req && !cfg_ack && !waiting;
+  assign start = ack_rst_n && cfg_req && !cfg_ack && !waiting;
   assign local_done = start && !is_remote;
-  assign launch = start && is_remote && (bridge_toggle == ack_sync);
+  assign launch = start && active && is_remote && (bridge_toggle == ack_sync);
   assign remote_done = active && waiting && (bridge_toggle == ack_sync);
 
   // local read data

@@ -185,9 +185,14 @@ module bira_cfg_clk (
     end
   end
 
+  // Change the word only with the acknowledge toggle, since cfg_clk loads it
+  // two to three cycles after the toggle moves. A reset or hold answers a
+  // pending access with 0 and keeps a finished one.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      bridge_rdata <= 32'h0;
+    if (!rst_n || hold) begin
+      if (toggle_sync != bridge_ack_toggle) begin
+        bridge_rdata <= 32'h0;
+      end
     end else if (finish) begin
       bridge_rdata <= finish_rdata;
     end

@@ -38,24 +38,30 @@ module bira_ring_out (
   logic [7:0]    heading;
   logic          header_wait;
   logic [7:0]    fetching;
+  logic [7:0]    wanting;
+  logic [7:0]    requests;
   logic [7:0]    active;
   logic [63:0]   cursors;
-  logic          any_fetch;
-  logic [2:0]    fetch_ring;
   logic          start_pending;
   logic          go;
   logic          deliver;
+  logic          reader_free;
+  logic          take_header;
+  logic          take_word;
+  logic [2:0]    take_ring;
 
   assign busy = |active;
   assign header_wait = |heading;
 
-  // lowest ring waiting for a word
+  // Take the rings' first and next words in turn, starting after the last
+  // ring served, so a word waits for at most one word of each other ring.
+  assign requests = fetching | wanting;
+
   always_comb begin
-    any_fetch = |fetching;
-    fetch_ring = 3'd0;
-    for (int r = 7; r >= 0; r--) begin
-      if (fetching[r]) begin
-        fetch_ring = 3'(r);
+    take_ring = reader_ring;
+    for (int step = 8; step >= 1; step--) begin
+      if (requests[3'(int'(reader_ring) + step)]) begin
+        take_ring = 3'(int'(reader_ring) + step);
       end
     end
   end
@@ -75,6 +81,13 @@ module bira_ring_out (
     end
   end
 
+  // Read the header first. A word request may follow a delivery in the same
+  // cycle, but the header's waits a cycle, since its rings move on only then.
+  assign deliver = (reader_state == READER_WAIT) && read_rvalid;
+  assign reader_free = (reader_state == READER_IDLE) || deliver;
+  assign take_header = (reader_state == READER_IDLE) && header_wait;
+  assign take_word = reader_free && !take_header && (|requests);
+
   // image reader, one word in flight
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -82,20 +95,18 @@ module bira_ring_out (
       reader_header <= 1'b0;
       reader_ring <= 3'd0;
       read_addr <= 8'h0;
+    end else if (take_header) begin
+      reader_state <= READER_REQUEST;
+      reader_header <= 1'b1;
+      reader_ring <= 3'd7;
+      read_addr <= 8'h0;
+    end else if (take_word) begin
+      reader_state <= READER_REQUEST;
+      reader_header <= 1'b0;
+      reader_ring <= take_ring;
+      read_addr <= cursors[8*take_ring +: 8];
     end else begin
       case (reader_state)
-        READER_IDLE: begin
-          if (header_wait) begin
-            reader_state <= READER_REQUEST;
-            reader_header <= 1'b1;
-            read_addr <= 8'h0;
-          end else if (any_fetch) begin
-            reader_state <= READER_REQUEST;
-            reader_header <= 1'b0;
-            reader_ring <= fetch_ring;
-            read_addr <= cursors[8*fetch_ring +: 8];
-          end
-        end
         READER_REQUEST: begin
           if (read_ready) begin
             reader_state <= READER_WAIT;
@@ -114,9 +125,8 @@ module bira_ring_out (
   end
 
   assign read_valid = (reader_state == READER_REQUEST);
-  assign deliver = (reader_state == READER_WAIT) && read_rvalid;
 
-  // one decompressor cursor and shifter per ring
+  // one decompressor cursor, shifter and next word per ring
   for (genvar r = 0; r < 8; r++) begin : g_ring
     ring_state_t state;
     logic [7:0]  cursor;
@@ -126,9 +136,20 @@ module bira_ring_out (
     logic        last;
     logic        tail;
     logic [33:0] solution;
+    logic        want;
+    logic        next_valid;
+    logic [5:0]  next_zeros;
+    logic        next_last;
+    logic [33:0] next_solution;
     logic        word_end;
     logic        ring_end;
     logic [7:0]  segment;
+    logic        word_in;
+    logic        advance;
+    logic        load;
+    logic [5:0]  load_zeros;
+    logic        load_last;
+    logic [33:0] load_solution;
     logic        shift_flop;
     logic        data_flop;
     logic        update_flop;
@@ -136,12 +157,22 @@ module bira_ring_out (
     assign word_end = (bit_count == 6'd33);
     assign ring_end = word_end && (position == 6'd63);
     assign segment = read_rdata[8*r +: 8];
+    assign word_in = deliver && !reader_header && (reader_ring == 3'(r));
 
     // ring status
     assign heading[r] = (state == RING_HEADER);
     assign fetching[r] = (state == RING_FETCH);
+    assign wanting[r] = want;
     assign active[r] = (state != RING_IDLE);
     assign cursors[8*r +: 8] = cursor;
+
+    // The next word is read while the current one shifts. It comes from the
+    // buffer, or straight from the reader when both arrive in one cycle.
+    assign advance = (state == RING_SOLUTION) && word_end && !ring_end && !last;
+    assign load = ((state == RING_WAIT) && word_in) || (advance && (next_valid || word_in));
+    assign load_zeros = next_valid ? next_zeros : read_rdata[39:34];
+    assign load_last = next_valid ? next_last : read_rdata[40];
+    assign load_solution = next_valid ? next_solution : read_rdata[33:0];
 
     // Stop at position 64 whatever the image holds, so a blank or corrupt
     // image still gives 64 words and one update on every ring.
@@ -163,14 +194,14 @@ module bira_ring_out (
             end
           end
           RING_FETCH: begin
-            if ((reader_state == READER_IDLE) && !header_wait && (fetch_ring == 3'(r))) begin
+            if (take_word && (take_ring == 3'(r))) begin
               state <= RING_WAIT;
             end
           end
           RING_WAIT: begin
-            if (deliver && (reader_ring == 3'(r)) && (read_rdata[39:34] == 6'd0)) begin
+            if (load && (load_zeros == 6'd0)) begin
               state <= RING_SOLUTION;
-            end else if (deliver && (reader_ring == 3'(r))) begin
+            end else if (load) begin
               state <= RING_ZERO;
             end
           end
@@ -186,8 +217,12 @@ module bira_ring_out (
               state <= RING_UPDATE;
             end else if (word_end && last) begin
               state <= RING_ZERO;
+            end else if (load && (load_zeros == 6'd0)) begin
+              state <= RING_SOLUTION;
+            end else if (load) begin
+              state <= RING_ZERO;
             end else if (word_end) begin
-              state <= RING_FETCH;
+              state <= RING_WAIT;
             end
           end
           default: begin
@@ -210,12 +245,43 @@ module bira_ring_out (
       end
     end
 
-    // segment cursor
+    // segment cursor, the address of the next word to read
     always_ff @(posedge clk) begin
       if ((state == RING_HEADER) && deliver && reader_header) begin
         cursor <= segment;
-      end else if ((state == RING_SOLUTION) && word_end) begin
+      end else if (take_word && (take_ring == 3'(r))) begin
         cursor <= cursor + 8'd1;
+      end
+    end
+
+    // Ask for the word after each one that is not LAST, and drop the request
+    // when the ring ends.
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        want <= 1'b0;
+      end else if (load) begin
+        want <= !load_last;
+      end else if ((state == RING_UPDATE) || (take_word && (take_ring == 3'(r)))) begin
+        want <= 1'b0;
+      end
+    end
+
+    // next word, kept until the current one ends
+    always_ff @(posedge clk) begin
+      if (!rst_n || (state == RING_HEADER)) begin
+        next_valid <= 1'b0;
+      end else if (load) begin
+        next_valid <= 1'b0;
+      end else if (word_in && ((state == RING_ZERO) || (state == RING_SOLUTION))) begin
+        next_valid <= 1'b1;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (word_in) begin
+        next_zeros <= read_rdata[39:34];
+        next_last <= read_rdata[40];
+        next_solution <= read_rdata[33:0];
       end
     end
 
@@ -223,11 +289,11 @@ module bira_ring_out (
     always_ff @(posedge clk) begin
       if ((state == RING_HEADER) && deliver && reader_header) begin
         tail <= 1'b1;
-      end else if ((state == RING_WAIT) && deliver && (reader_ring == 3'(r))) begin
+      end else if (load) begin
         tail <= 1'b0;
-        zeros <= read_rdata[39:34];
-        last <= read_rdata[40];
-        solution <= read_rdata[33:0];
+        zeros <= load_zeros;
+        last <= load_last;
+        solution <= load_solution;
       end else if (state == RING_ZERO) begin
         if (word_end) begin
           zeros <= zeros - 6'd1;

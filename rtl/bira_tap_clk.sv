@@ -31,6 +31,7 @@ module bira_tap_clk (
   logic       tap_in_reset;
   logic [2:0] window;
   logic       hold;
+  logic       clk_hold;
   logic       start;
   logic       finish;
 
@@ -118,9 +119,24 @@ module bira_tap_clk (
     end
   end
 
+  // Mark the hold that follows a clk reset. A TAP reset ends the mark, since
+  // the toggle that trst_n clears reaches clk only after it.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      fuse_rdata <= 64'h0;
+      clk_hold <= 1'b1;
+    end else if (tap_in_reset || (window == 3'd0)) begin
+      clk_hold <= 1'b0;
+    end
+  end
+
+  // Change the word only with the acknowledge toggle, since the TCK side
+  // captures it without a synchronizer. An access that a clk reset cuts off
+  // reads 0, and a toggle moved by trst_n keeps the word.
+  always_ff @(posedge clk) begin
+    if (!rst_n || hold) begin
+      if ((!rst_n || clk_hold) && (toggle_sync != fuse_ack_toggle)) begin
+        fuse_rdata <= 64'h0;
+      end
     end else if (finish) begin
       fuse_rdata <= image_write ? image_wdata : image_rdata;
     end

@@ -78,7 +78,7 @@ reason = "request fields are loaded only at launch and held until the acknowledg
 scheme = "qualified"
 from = ["u_cfg_clk.bridge_rdata"]
 gated_by = ["u_cfg_clk.bridge_ack_toggle"]
-reason = "read data is loaded in the same clk edge that flips the acknowledge toggle, and cfg_clk captures it only when the synchronized acknowledge ends a pending access"
+reason = "read data changes only in a clk edge that flips the acknowledge toggle, at the end of an access or, with 0, where a reset answers a pending one. cfg_clk captures it only when the synchronized acknowledge ends a pending access, and the toggle does not flip again before the next request"
 
 [[crossing]]
 scheme = "qualified"
@@ -90,7 +90,7 @@ reason = "image access fields are loaded in Update-DR only while no access is pe
 scheme = "qualified"
 from = ["u_tap_clk.fuse_rdata"]
 gated_by = ["u_tap_clk.fuse_ack_toggle"]
-reason = "the image word is loaded in the same clk edge that flips the acknowledge toggle, and Capture-DR takes it only when the synchronized acknowledge shows no access pending, else 0"
+reason = "the image word changes only in a clk edge that flips the acknowledge toggle, at the end of an access or, with 0, where a clk reset answers a pending one. Capture-DR takes it only when the synchronized acknowledge shows no access pending, else 0, and the toggle does not flip again before the next Update-DR"
 
 [[crossing]]
 scheme = "reset"

@@ -555,6 +555,7 @@ module hornby_bira_tb;
   int fuse_idle = 0;
   bit fuse_active = 0;
   bit ring_shift_forbidden = 0;
+  longint fuse_last_cycle = 0;
 
   function automatic logic [31:0] fuse_word(input int phase, input int index);
     logic [63:0] word = fuse_image[phase][index / 2];
@@ -578,6 +579,7 @@ module hornby_bira_tb;
       fuse_index++;
       fuse_idle = fuse_gap;
       if (fuse_index == FUSE_WORDS) begin
+        fuse_last_cycle = cycle;
         fuse_active = 0;
         ring_shift_forbidden = 0;
       end
@@ -603,6 +605,11 @@ module hornby_bira_tb;
   int ring_updates = 0;
   int ring_expect_phase = -1;
   int ring_activity = 0;
+  longint ring_first_cycle [8];
+  int ring_pause_cycles [8];
+  longint shift_first_cycle [8];
+  longint shift_update_cycle [8];
+  int shift_pause_cycles [8];
 
   for (genvar r = 0; r < 8; r++) begin : ring
 
@@ -611,9 +618,13 @@ module hornby_bira_tb;
       if (!monitors_on || !rst_n) begin
         ring_bits[r] = 0;
         ring_update_before[r] = 0;
+        ring_pause_cycles[r] = 0;
       end else begin
         if (ring_shift[r] === 1'b1) begin
           ring_activity++;
+          if (ring_bits[r] == 0) begin
+            ring_first_cycle[r] = cycle;
+          end
           if (ring_shift_forbidden) begin
             fail($sformatf("ring %0d shifts although no shift may run now", r));
             ring_shift_forbidden = 0;
@@ -628,6 +639,8 @@ module hornby_bira_tb;
           fail($sformatf("ring_shift[%0d] is %b", r, ring_shift[r]));
         end else if (ring_data[r] !== 1'b0) begin
           fail($sformatf("ring_data[%0d] is %b while ring_shift[%0d] is 0", r, ring_data[r], r));
+        end else if (ring_bits[r] > 0 && ring_bits[r] < RING_BITS) begin
+          ring_pause_cycles[r]++;
         end
         if (ring_update[r] === 1'b1) begin
           check_ring(r);
@@ -661,8 +674,28 @@ module hornby_bira_tb;
         end
       end
     end
+    shift_first_cycle[r] = ring_first_cycle[r];
+    shift_update_cycle[r] = cycle;
+    shift_pause_cycles[r] = ring_pause_cycles[r];
+    ring_pause_cycles[r] = 0;
     ring_bits[r] = 0;
     ring_updates++;
+  endtask
+
+  // Hold the last shift of every ring to 2176 cycles without a pause, and report when each ring began
+  task automatic check_shift_timing(input string image);
+    string offsets = "";
+    for (int r = 0; r < 8; r++) begin
+      longint length = shift_update_cycle[r] - shift_first_cycle[r];
+      if (shift_pause_cycles[r] != 0 || length != RING_BITS) begin
+        fail($sformatf("ring %0d with %s: ring_update %0d cycles after the first bit, with ring_shift at 0 for %0d %s",
+                       r, image, length, shift_pause_cycles[r],
+                       $sformatf("of them, not %0d cycles of ring_shift at 1 and then ring_update", RING_BITS)));
+      end
+      offsets = {offsets, $sformatf(" %0d", shift_first_cycle[r] - shift_first_cycle[0])};
+    end
+    $display("[%10.3f us] %s: %s, first bits of rings 0 to 7 at%s cycles from ring 0's", $realtime / 1000.0,
+             test_name, image, offsets);
   endtask
 
   task automatic wait_rings(input int updates_before, input int limit_cycles);
@@ -1509,13 +1542,174 @@ module hornby_bira_tb;
 
   // rst_n alone
 
+  // FUSE reads that finish before rst_n, each with its reset length and the wait after it in clk cycles
+  localparam int KEPT_CASES = 6;
+  localparam logic [7:0] KEPT_ADDRESS [KEPT_CASES] = '{8'h00, 8'h5A, 8'hFF, 8'h81, 8'h3C, 8'hC7};
+  localparam logic [63:0] KEPT_WORD [KEPT_CASES] = '{64'h0123_4567_89AB_CDEF, 64'hFFFF_FFFF_FFFF_FFFF,
+                                                     64'h8000_0000_0000_0001, 64'hA5C3_0F96_5A3C_F069,
+                                                     64'h0000_0000_0000_0100, 64'h7FED_CBA9_8765_4321};
+  localparam int KEPT_LOW [KEPT_CASES] = '{4, 7, 12, 9, 5, 11};
+  localparam int KEPT_WAIT [KEPT_CASES] = '{20, 57, 120, 33, 88, 71};
+
+  // The request toggle crosses into clk within three edges and the clk side answers a TOP_STATUS read a few
+  // edges later, so a reset whose pin falls this many clk edges after the request edge meets a finished access.
+  localparam int FINISHED_EDGES = 8;
+
+  task automatic pulse_clk_reset(input int low_cycles);
+    @(posedge clk);
+    #(0.4);
+    rst_n = 1'b0;
+    repeat (low_cycles) @(posedge clk);
+    #(0.3);
+    rst_n = 1'b1;
+  endtask
+
+  // Read a word through the FUSE register, let the read finish, then reset the clk domain alone
+  task automatic fuse_read_across_reset(input logic [7:0] address, input logic [63:0] word, input int low_cycles,
+                                        input int wait_cycles);
+    logic [72:0] captured;
+    fuse_write(address, word);
+    fuse_scan(1'b0, address, 64'h0, captured);
+    tap_idle(4);
+    pulse_clk_reset(low_cycles);
+    repeat (wait_cycles) @(posedge clk);
+    fuse_scan(1'b0, address, 64'h0, captured);
+    if (captured !== {1'b0, address, word}) begin
+      fail($sformatf("FUSE read of word %0d finished before a %0d-cycle rst_n: capture %019h, expected %019h",
+                     address, low_cycles, captured, {1'b0, address, word}));
+    end
+  endtask
+
+  // Start a FUSE read of 'address' and let rst_n cut it off, with the pin falling just after the Update-DR edge
+  // that starts the access or, if 'early' is set, during Update-DR before it. The last finished read returned
+  // 'kept_word' from 'kept_address'.
+  task automatic fuse_read_cut_off(input logic [7:0] address, input logic [7:0] kept_address,
+                                   input logic [63:0] kept_word, input bit early);
+    logic [72:0] captured;
+    string when = early ? "before its Update-DR edge" : "just after its Update-DR edge";
+    fuse_update({1'b0, address, 64'h0});
+    if (early) begin
+      #(1.0);
+      rst_n = 1'b0;
+    end
+    pending_done = 0;
+    fork
+      begin
+        @(negedge tck);
+        if (!early) begin
+          #(0.3);
+          rst_n = 1'b0;
+        end
+        repeat (8) @(posedge clk);
+        #(0.3);
+        rst_n = 1'b1;
+        pending_done = 1;
+      end
+    join_none
+    tap_call(TAP_STEP, 1, 73'h0, captured);
+    wait (pending_done);
+    repeat (40) @(posedge clk);
+    fuse_scan(1'b0, kept_address, 64'h0, captured);
+    if (captured !== {1'b0, address, 64'h0}) begin
+      fail($sformatf("FUSE read of word %0d with rst_n falling %s: capture %019h, expected address %0d and data 0",
+                     address, when, captured, address));
+    end
+    fuse_scan(1'b0, kept_address, 64'h0, captured);
+    if (captured !== {1'b0, kept_address, kept_word}) begin
+      fail($sformatf("FUSE read of word %0d after a read that rst_n cut off: capture %019h, expected %019h",
+                     kept_address, captured, {1'b0, kept_address, kept_word}));
+    end
+  endtask
+
+  // Read TOP_STATUS while the clk domain holds 'status', with the rst_n pin falling one clk edge later each time
+  // from the request edge on, until the acknowledge comes first
+  task automatic top_status_across_reset(input logic [31:0] status);
+    int kept = 0;
+    int cut = 0;
+    int latest_cut = -1;
+    int offset;
+    logic [31:0] value;
+    for (offset = 0; offset < 64; offset++) begin
+      wait (!cfg_pending && !cfg_holding);
+      pending_done = 0;
+      fork
+        begin
+          read_register(TOP_STATUS, value);
+          pending_done = 1;
+        end
+      join_none
+      wait (cfg_req === 1'b1);
+      @(posedge cfg_clk);
+      repeat (offset) @(posedge clk);
+      #(0.4);
+      if (pending_done) begin
+        break;
+      end
+      rst_n = 1'b0;
+      repeat (4 + offset % 9) @(posedge clk);
+      #(0.3);
+      rst_n = 1'b1;
+      wait (pending_done);
+      if (value === status) begin
+        kept++;
+      end else if (value === 32'h0) begin
+        cut++;
+        latest_cut = offset;
+        if (offset >= FINISHED_EDGES) begin
+          fail($sformatf("TOP_STATUS read with rst_n falling %0d clk edges after the request edge returned 0, %s",
+                         offset, $sformatf("though the clk side had finished it (%08h)", status)));
+        end
+      end else begin
+        fail($sformatf("TOP_STATUS read with rst_n falling %0d clk edges after the request edge returned %08h, %s",
+                       offset, value, $sformatf("neither %08h nor 0", status)));
+      end
+      repeat (8) @(posedge cfg_clk);
+    end
+    wait (pending_done);
+    $display("[%10.3f us] %s: %0d TOP_STATUS reads with rst_n falling 0 to %0d clk edges after the request edge, %s",
+             $realtime / 1000.0, test_name, kept + cut, offset - 1,
+             $sformatf("%0d returned %08h, %0d returned 0 (the latest at %0d)", kept, status, cut, latest_cut));
+    if (kept == 0 || offset <= FINISHED_EDGES) begin
+      fail($sformatf("the TOP_STATUS reads across rst_n reached only %0d clk edges after the request edge", offset));
+    end
+  endtask
+
   task automatic run_reset_clk();
     logic [31:0] value;
+    logic [72:0] captured;
     int start_updates;
     watchdog_us = 500.0;
 
-    step("power-up and boot image");
+    step("power-up, then FUSE reads finished before rst_n alone");
     power_on();
+    tap_idle(2);
+    tap_select(IR_FUSE);
+    for (int k = 0; k < KEPT_CASES; k++) begin
+      fuse_read_across_reset(KEPT_ADDRESS[k], KEPT_WORD[k], KEPT_LOW[k], KEPT_WAIT[k]);
+    end
+    $display("[%10.3f us] %s: %0d FUSE reads kept their data through rst_n", $realtime / 1000.0, test_name,
+             KEPT_CASES);
+
+    // The loader is armed and the partition isolated, before a reset and after it
+    step("TOP_STATUS reads as rst_n falls");
+    expect_register(TOP_STATUS, 32'hFFFF_FFFF, 32'h9);
+    top_status_across_reset(32'h9);
+
+    step("FUSE reads that rst_n cuts off");
+    fuse_read_cut_off(8'h42, KEPT_ADDRESS[KEPT_CASES - 1], KEPT_WORD[KEPT_CASES - 1], 1'b0);
+    fuse_read_cut_off(8'h43, KEPT_ADDRESS[KEPT_CASES - 1], KEPT_WORD[KEPT_CASES - 1], 1'b1);
+
+    step("FUSE read data through trst_n");
+    tap_idle(4);
+    tap_reset_stopped();
+    tap_select(IR_FUSE);
+    fuse_scan(1'b0, 8'h00, 64'h0, captured);
+    if (captured !== {1'b0, 8'h00, KEPT_WORD[KEPT_CASES - 1]}) begin
+      fail($sformatf("FUSE capture after trst_n: %019h, expected address 0 and the last read's %016h", captured,
+                     KEPT_WORD[KEPT_CASES - 1]));
+    end
+
+    step("boot image");
     expect_register(TOP_STATUS, 32'h3, 32'h1);
     start_updates = ring_updates;
     ring_expect_phase = 1;
@@ -1814,8 +2008,72 @@ module hornby_bira_tb;
     #(2.0);
     cfg_rst_n = 1'b1;
     wait (pending_done);
+
+    // Leave test mode only after the edge that took the acknowledge, which the quiet-edge check must judge in test mode
+    @(negedge cfg_clk);
     test_mode = 1'b0;
     expect_register(CTRL, 32'h3, 32'h3);
+
+    // The third synchronizer stage releases the register port at the third edge after the pin rises, so a
+    // request raised after that edge is the first that the port can take.
+    step("first access after cfg_rst_n");
+    for (int kind = 0; kind < 3; kind++) begin
+      string cycles = "";
+      string accesses = "IDENT reads";
+      if (kind == 1) begin
+        accesses = "CTRL reads";
+      end else if (kind == 2) begin
+        accesses = "CTRL writes";
+      end
+      for (int edges = RELEASE_EDGES; edges <= RELEASE_EDGES + 6; edges++) begin
+        int waited;
+        first_cfg_access(kind == 2, kind == 0 ? IDENT : CTRL, edges, waited);
+        cycles = {cycles, $sformatf(" %0d", waited)};
+      end
+      $display("[%10.3f us] %s: %s raised after edges %0d to %0d after the release, acknowledged after%s cycles",
+               $realtime / 1000.0, test_name, accesses, RELEASE_EDGES, RELEASE_EDGES + 6, cycles);
+    end
+  endtask
+
+  // Pulse cfg_rst_n for four cfg_clk cycles, then raise one access right after edge 'edges' after the release and
+  // expect cfg_ack at the second edge after the request
+  task automatic first_cfg_access(input bit write, input logic [15:0] address, input int edges, output int waited);
+    logic [31:0] expected;
+    string access;
+    wait (!cfg_pending && !cfg_holding);
+    @(posedge cfg_clk);
+    #(2.1);
+    cfg_rst_n = 1'b0;
+    repeat (4) @(posedge cfg_clk);
+    #(2.3);
+    cfg_rst_n = 1'b1;
+    repeat (edges) @(posedge cfg_clk);
+    #(1.0);
+    cfg_req = 1'b1;
+    cfg_write = write;
+    cfg_addr = address;
+    cfg_wdata = write ? 32'h1 : 32'h0;
+    waited = 0;
+    do begin
+      @(posedge cfg_clk);
+      waited++;
+    end while (cfg_ack !== 1'b1 && waited < 20);
+    expected = write ? 32'h0 : address == IDENT ? {IDENT_CODE, 4'h0, 4'(engines)} : 32'h3;
+    access = $sformatf("of %s raised after edge %0d after the cfg_rst_n release", register_name(address), edges);
+    access = write ? {"write ", access} : {"read ", access};
+    if (cfg_ack !== 1'b1) begin
+      fail($sformatf("%s: no acknowledge within %0d cycles", access, waited));
+    end else if (waited != 2) begin
+      fail($sformatf("%s: cfg_ack after %0d cycles, not 2", access, waited));
+    end
+    if (cfg_ack === 1'b1 && cfg_rdata !== expected) begin
+      fail($sformatf("%s: read data %08h, not %08h", access, cfg_rdata, expected));
+    end
+    #(1.0);
+    cfg_req = 1'b0;
+    if (write) begin
+      expect_register(CTRL, 32'hFFFF_FFFF, 32'h1);
+    end
   endtask
 
   // Read word 0 and the words from first to last, one scan each, and hold each to its new value or an
@@ -2582,10 +2840,32 @@ module hornby_bira_tb;
   // Image capacity
 
   task automatic run_capacity();
+    int start_updates;
     watchdog_us = 500.0;
 
-    step("power-up, CLEAR and an empty image");
+    // The fuse port holds fuse_valid at 1 and nothing else uses the image port, so no ring may pause
+    step("boot image with a solution at positions 1 to 63 of rings 0 to 3");
     power_on();
+    start_updates = ring_updates;
+    ring_expect_phase = 5;
+    load_fuses(5, 0);
+    wait_rings(start_updates, 6000);
+    check_shift_timing("63 words on rings 0 to 3");
+    $display("[%10.3f us] %s: ring 0's first bit %0d cycles after the last fuse word", $realtime / 1000.0,
+             test_name, shift_first_cycle[0] - fuse_last_cycle);
+
+    step("RELOAD of an image with solutions at positions 0 to 30 of every ring");
+    write_register(TOP_COMMAND, COMMAND_RELOAD);
+    expect_register(TOP_STATUS, 32'h1, 32'h1);
+    start_updates = ring_updates;
+    ring_expect_phase = 6;
+    load_fuses(6, 0);
+    wait_rings(start_updates, 6000);
+    check_shift_timing("31 words on every ring");
+    $display("[%10.3f us] %s: ring 0's first bit %0d cycles after the last fuse word", $realtime / 1000.0,
+             test_name, shift_first_cycle[0] - fuse_last_cycle);
+
+    step("power-up, CLEAR and an empty image");
     power_up_partition();
     read_engines();
     clear_log();
