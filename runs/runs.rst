@@ -378,3 +378,13 @@ macros.
      - router 0; deck clean
      - every step PASS; SIGNOFF PASS at both levels, the top's rebuilt included; the top repeats the working build byte for byte; --release SIGNOFF PASS, bira_ra 28 passed, top 31 passed; views-check 140 of 140
      - 2026-12-22-release-1.3.rst
+   * - make signoff from an empty build/ at b86066e: release 1.4's partition (hold cells at their causes) and the top on it; release runs at 215afef
+     - both
+     - sign-off
+     - bira_ra +14.4, top +94.6
+     - 0
+     - bira_ra +9.6, top +11.9
+     - 0
+     - router 0; deck clean
+     - every step PASS; SIGNOFF PASS at both levels; repeats the working build; --release SIGNOFF PASS, bira_ra 28 passed, top 31 passed; views-check 140 of 140; 2,537 hold cells
+     - 2026-12-23-release-1.4.rst
