@@ -258,7 +258,8 @@ column names the testbench run (``+test=NAME`` of ``tb/hornby_bira_tb.sv``) or t
      - high
      - Each read word changes only in a clk edge that moves its acknowledge toggle: at the end of an access, or with 0
        where a clk reset or the hold after it answers a pending access. A toggle moved by ``trst_n`` keeps the FUSE
-       word. The crossing reasons of both words in the top's sign-off configuration say so.
+       word, and ``rst_n`` while the TAP is in reset, as at power-on, clears it. The crossing reasons of both words in the
+       top's sign-off configuration say so.
      - run ``reset_clk``: six FUSE reads finished before ``rst_n``, two cut off by it, and a TOP_STATUS read with
        ``rst_n`` falling at 33 offsets; runs ``reset_clk`` and ``reset_tap``: ``trst_n`` keeps the data
    * - F2

@@ -237,9 +237,10 @@ and Shift-DR.
 The instruction register is 4 bits and captures 0001. The FUSE data register is shifted with bit 0 first. Bits 63:0 are
 data, bits 71:64 the image word address and bit 72 the write flag. Capture-DR loads the write flag as 0, the address of
 the last access and the data that the last read returned. ``trst_n`` clears the captured address to 0 and keeps the
-data. Update-DR starts an access: a write stores bits 63:0 at the address, and a read fetches the word for the next
-Capture-DR. An Update-DR while the previous access is still pending is ignored. A FUSE access that ``rst_n`` cuts off
-captures data 0. At 25 MHz an access completes long before the next Capture-DR can come.
+data. ``rst_n`` and ``trst_n`` asserted together, as at power-on, clear the data to 0. Update-DR starts an access: a
+write stores bits 63:0 at the address, and a read fetches the word for the next Capture-DR. An Update-DR while the
+previous access is still pending is ignored. A FUSE access that ``rst_n`` cuts off captures data 0. At 25 MHz an access
+completes long before the next Capture-DR can come.
 
 Partition ports
 ---------------

@@ -86,8 +86,8 @@ Clocks
 The three clocks are asynchronous to each other. Every crossing sits at the top level, in the always-on region, so
 ``bira_ra`` has one clock and a purely synchronous boundary. A register access that targets a clk-domain register crosses
 as held fields (address, write flag, write data) qualified by one synchronized toggle, and its acknowledge returns as a
-toggle with held read data. The read data changes only in the clk edge that moves the acknowledge toggle. TAP accesses
-to the fuse image cross the same way. Single status bits cross through two-flop synchronizers.
+toggle with held read data. The read data changes only in the clk edge that moves the acknowledge toggle, and at
+power-on. TAP accesses to the fuse image cross the same way. Single status bits cross through two-flop synchronizers.
 
 A toggle receiver must not act on a toggle that changed because the sender was reset. While either domain of a crossing is
 in reset, and for four receiver cycles after, the receiver copies the synchronized toggle into its previous-value flop and
@@ -744,8 +744,9 @@ These RTL changes were made after the freeze:
      - the top's gate-level simulation from a random start, in which the partition ran unreset for two cycles
    * - ``rtl/bira_tap_clk.sv``, ``rtl/bira_cfg_clk.sv``
      - The read word of the FUSE register and of the register bridge changes only in the clk edge that moves its
-       acknowledge toggle. ``rst_n`` no longer clears it, so a finished access keeps its data through the reset, and an
-       access that the reset cuts off reads 0.
+       acknowledge toggle. ``rst_n`` alone no longer clears it, so a finished access keeps its data through the reset,
+       and an access that the reset cuts off reads 0. ``rst_n`` while the TAP is in reset, as at power-on, clears the
+       FUSE word, so that no Capture-DR loads an unknown word.
      - A FUSE read finished before ``rst_n`` captured 0, and the TCK and cfg_clk sides could take the word while the
        reset changed it.
    * - ``rtl/bira_cfg.sv``

@@ -131,9 +131,13 @@ module bira_tap_clk (
 
   // Change the word only with the acknowledge toggle, since the TCK side
   // captures it without a synchronizer. An access that a clk reset cuts off
-  // reads 0, and a toggle moved by trst_n keeps the word.
+  // reads 0, and a toggle moved by trst_n keeps the word. The one exception
+  // is a clk reset while the TAP is in reset, as at power-on: it clears the
+  // word while the TAP cannot capture.
   always_ff @(posedge clk) begin
-    if (!rst_n || hold) begin
+    if (!rst_n && tap_in_reset) begin
+      fuse_rdata <= 64'h0;
+    end else if (!rst_n || hold) begin
       if ((!rst_n || clk_hold) && (toggle_sync != fuse_ack_toggle)) begin
         fuse_rdata <= 64'h0;
       end

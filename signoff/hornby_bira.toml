@@ -90,7 +90,7 @@ reason = "image access fields are loaded in Update-DR only while no access is pe
 scheme = "qualified"
 from = ["u_tap_clk.fuse_rdata"]
 gated_by = ["u_tap_clk.fuse_ack_toggle"]
-reason = "the image word changes only in a clk edge that flips the acknowledge toggle, at the end of an access or, with 0, where a clk reset answers a pending one. Capture-DR takes it only when the synchronized acknowledge shows no access pending, else 0, and the toggle does not flip again before the next Update-DR"
+reason = "the image word changes only in a clk edge that flips the acknowledge toggle, at the end of an access or, with 0, where a clk reset answers a pending one, and is cleared while rst_n and the TAP reset are both asserted, as at power-on, when trst_n holds the TAP in Test-Logic-Reset and the TAP needs three TCK edges after its release before a Capture-DR. Capture-DR takes it only when the synchronized acknowledge shows no access pending, else 0, and the toggle does not flip again before the next Update-DR"
 
 [[crossing]]
 scheme = "reset"

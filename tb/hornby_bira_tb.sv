@@ -2929,6 +2929,15 @@ module hornby_bira_tb;
     tap_select(IR_IDCODE);
     tap_check_idcode("selected again");
 
+    // Capture the FUSE register before any access: power-on clears it
+    tap_select(IR_FUSE);
+    tap_data(73, 73'h0, captured);
+    if (captured !== 73'h0) begin
+      fail($sformatf("first FUSE capture after power-on gives %019h, not 0", captured));
+    end
+    tap_idle(4);
+    tap_select(IR_IDCODE);
+
     // Stop in Pause-IR and Pause-DR halfway, where tdo_en must be 0
     tap_call_paused(TAP_INSTRUCTION, 4, 1, {69'h0, IR_IDCODE}, captured);
     if (captured[3:0] !== IR_IDCODE) begin
