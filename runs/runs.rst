@@ -388,3 +388,23 @@ macros.
      - router 0; deck clean
      - every step PASS; SIGNOFF PASS at both levels; repeats the working build; --release SIGNOFF PASS, bira_ra 28 passed, top 31 passed; views-check 140 of 140; 2,537 hold cells
      - 2026-12-23-release-1.4.rst
+   * - working build at 7a728ba: mended top-level RTL, the top laid out again on release 1.4's partition
+     - top
+     - sign-off
+     - +87.4
+     - 0
+     - +11.0
+     - 0
+     - router 0; deck clean
+     - top whole run passed apart from rebuilt and record; the four-state simulation of make final-checks failed on tdo after power-on (fixed at 9dd8669)
+     - 2026-12-24-release-1.5.rst
+   * - working build at 9dd8669, FUSE read word cleared at power-on
+     - both
+     - sign-off
+     - bira_ra +14.4, top +88.3
+     - 0
+     - bira_ra +9.6, top +10.5
+     - 0
+     - router 0; deck clean
+     - top whole run passed apart from levels and record; views-check 140 of 140; final checks and flat timing PASS
+     - 2026-12-24-release-1.5.rst
