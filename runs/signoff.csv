@@ -14,7 +14,7 @@ bira_ra,excepted_endpoints,0
 bira_ra,exceptions,6
 bira_ra,hold_slack_ns,0.009586
 bira_ra,period_ns,1.25
-bira_ra,power_mw,75.373
+bira_ra,power_mw,75.5746
 bira_ra,setup_slack_ns,0.014424
 bira_ra,synth_cells,64130
 bira_ra,timed_endpoints,65007
@@ -27,17 +27,17 @@ hornby_bira,bench_memory_cycles_max,30
 hornby_bira,bench_peak_end_ns,2952
 hornby_bira,bench_peak_memories,83
 hornby_bira,bench_peak_start_ns,2119.5
-hornby_bira,cell_area_um2,1194.61
+hornby_bira,cell_area_um2,1523.54
 hornby_bira,core_area_um2,49219.2
 hornby_bira,die_area_um2,50202
 hornby_bira,engine_cycles_per_memory,32.484
-hornby_bira,excepted_endpoints,2830
+hornby_bira,excepted_endpoints,2984
 hornby_bira,exceptions,54
-hornby_bira,hold_slack_ns,0.01189
+hornby_bira,hold_slack_ns,0.010487
 hornby_bira,max_delays_ns,31.25
 hornby_bira,period_ns,1.25
-hornby_bira,power_mw,82.2413
-hornby_bira,setup_slack_ns,0.09456
-hornby_bira,synth_cells,7344
-hornby_bira,timed_endpoints,13077
-hornby_bira,wire_length_um,65327.4
+hornby_bira,power_mw,83.1429
+hornby_bira,setup_slack_ns,0.088334
+hornby_bira,synth_cells,9540
+hornby_bira,timed_endpoints,15797
+hornby_bira,wire_length_um,79739.4

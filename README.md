@@ -6,7 +6,7 @@ repair for every memory, compresses the solutions into a fuse image, and at boot
 repair rings. It is built in ASAP7 for 800 MHz at SS (0.63 V, 100 C) as two levels: the switched analysis partition
 `bira_ra` on VDD_RA and the always-on top `hornby_bira` on VDD, with 11 SRAM macros.
 
-![Routed top level of release 1.4, from `make signoff` at b86066e](doc/images/hornby_bira_routed.png)
+![Routed top level of release 1.5, from `make signoff` at aa89693](doc/images/hornby_bira_routed.png)
 
 The routed partition is in [doc/images/bira_ra_routed.png](doc/images/bira_ra_routed.png).
 
