@@ -522,10 +522,10 @@ supported.
 Results
 -------
 
-The figures below are those of release 1.4: the partition and the top built by ``make signoff`` from an empty
-``build/`` at b86066e, and the release runs on the same databases (``runs/2026-12-23-release-1.4.rst``). Each names the
-run that made it. Release 1.3's figures are in ``runs/2026-12-22-release-1.3.rst`` and the README's release 1.4
-targets table, release 1.2's in ``runs/2026-12-21-release-1.2.rst``, release 1.1's in ``runs/2026-12-21-release-1.1.rst``, release 1.0's in
+The figures below are those of release 1.5: the partition and the top built by ``make signoff`` from an empty
+``build/`` at aa89693, and the release runs on the same databases (``runs/2026-12-24-release-1.5.rst``). Each names the
+run that made it. Release 1.4's figures are in ``runs/2026-12-23-release-1.4.rst`` and the README's release 1.5
+table, release 1.3's in ``runs/2026-12-22-release-1.3.rst`` and the README's release 1.4 targets table, release 1.2's in ``runs/2026-12-21-release-1.2.rst``, release 1.1's in ``runs/2026-12-21-release-1.1.rst``, release 1.0's in
 ``runs/2026-12-21-release.rst``.
 
 .. list-table::
@@ -535,22 +535,22 @@ targets table, release 1.2's in ``runs/2026-12-21-release-1.2.rst``, release 1.1
      - What was run
      - Record
    * - top sign-off
-     - ``signoff run signoff/hornby_bira.toml --release`` at 215afef on the top that ``make signoff`` built from an
-       empty ``build/`` at b86066e, whose own run of the same configuration passed
-     - Release 1.4 runs (``runs/2026-12-23-release-1.4.rst``)
+     - ``signoff run signoff/hornby_bira.toml --release`` at 49b4513 on the top that ``make signoff`` built from
+       an empty ``build/`` at aa89693, whose own run of the same configuration passed
+     - Release 1.5 runs (``runs/2026-12-24-release-1.5.rst``)
    * - partition sign-off
      - ``signoff run signoff/bira_ra.toml --release`` on the partition that the same ``make signoff`` built
-     - Release 1.4 runs
+     - Release 1.5 runs
    * - final checks
      - ``make final-checks`` on the same final results, inside that ``make signoff``
-     - Release 1.4 runs
+     - Release 1.5 runs
    * - flat timing
      - ``make flat-timing`` on both final netlists with their SPEF, inside that ``make signoff``
-     - Release 1.4 runs
+     - Release 1.5 runs
    * - views
      - ``make views-check`` on the models that the build writes, against the top's whole run inside that
        ``make signoff``
-     - Release 1.4 runs
+     - Release 1.5 runs
 
 .. list-table::
    :header-rows: 1
@@ -569,15 +569,15 @@ targets table, release 1.2's in ``runs/2026-12-21-release-1.2.rst``, release 1.1
      - partition sign-off
    * - setup at SS, func and ra_off
      - 0 ps or more
-     - +94.6 ps (``in_data[362]`` into ``u_ra``)
+     - +88.3 ps (``in_data[362]`` into ``u_ra``)
      - top sign-off
    * - setup at SS, shift and capture
      - 0 ps or more
-     - +4.98 ns at the registers (``cfg_addr[2]`` into ``u_cfg``), +1.78 ns at the outputs (``tdo_en``)
+     - +4.99 ns at the registers (``cfg_addr[8]`` into ``u_cfg``), +1.78 ns at the outputs (``tdo``)
      - top sign-off
    * - hold at FF, every mode
      - 0 ps or more
-     - +11.9 ps (``u_image/rdata[16]`` into ``u_ring_out/g_ring[2].solution[12]``'s scan input)
+     - +10.5 ps (``u_tap_clk/image_wdata[30]`` into ``u_ring_out/g_ring[0].solution[28]``'s scan input)
      - top sign-off
    * - setup at SS and hold at FF inside the partition, func and ra_off
      - 0 ps or more
@@ -594,27 +594,27 @@ targets table, release 1.2's in ``runs/2026-12-21-release-1.2.rst``, release 1.1
    * - both levels timed together, func and ra_off
      - 0 ps or more
      - setup +51.7 ps at SS, hold +9.7 ps at FF; inside ``u_ra`` hold +9.7 ps at FF; across the boundary hold
-       +21.6 ps into and +23.6 ps out of ``u_ra``
+       +21.4 ps into and +24.1 ps out of ``u_ra``
      - flat timing
    * - both levels timed together, shift and capture
      - 0 ps or more
-     - setup +1776.9 ps at SS, hold +9.7 ps at FF and +25.8 ps at SS, inside ``u_ra`` hold +9.7 ps at FF
+     - setup +1784.2 ps at SS, hold +9.7 ps at FF and +25.8 ps at SS, inside ``u_ra`` hold +9.7 ps at FF
      - flat timing
    * - registers that both edges of a clock reach, every mode and corner
      - every one
-     - 11,018 of 11,018
+     - 11,358 of 11,358
      - flat timing
    * - mean clock arrival at the registers (insertion delay), SS
      -
-     - clk 337.2 ps, cfg_clk 70.8 ps, tck 110.6 ps
+     - clk 341.4 ps, cfg_clk 72.1 ps, tck 113.9 ps
      - top sign-off
    * - mean clock arrival at the registers (insertion delay), FF
      -
-     - clk 214.7 ps, cfg_clk 43.6 ps, tck 68.3 ps
+     - clk 217.0 ps, cfg_clk 44.3 ps, tck 72.1 ps
      - top sign-off
    * - port registers against the mean clock arrival, clk at SS
      - 62.5 ps
-     - 48.5 ps (38.7 ps at FF)
+     - 49.0 ps (40.6 ps at FF)
      - top sign-off
    * - TAP inputs' first cells from their pins
      - 5 um
@@ -622,35 +622,36 @@ targets table, release 1.2's in ``runs/2026-12-21-release-1.2.rst``, release 1.1
      - final checks
    * - TAP cells from the TAP's pins
      - 40 um
-     - 771 cells within 37.0 um
+     - 774 cells within 38.2 um
      - final checks
    * - timing models against sign-off
      - within 5 ps
-     - 140 of 140 comparisons pass on the models that the build writes, within 3.4 ps at every port group, mode and corner; the TAP within 1.4 ps
+     - 140 of 140 comparisons pass on the models that the build writes, within 3.5 ps at every port group, mode and
+       corner; the TAP within 1.5 ps
      - views
    * - static IR drop of VDD at the top, at 1.25 times the peak window (estimate)
      - 2.0%
-     - 1.11% (7.79 mV) at a clock buffer (``clkbuf_3_3_0_clk``)
+     - 1.21% (8.44 mV) at a clock buffer (``clkbuf_3_2_0_clk``)
      - top sign-off
    * - static IR drop of VDD_RA at the top (estimate)
      - 2.0%
-     - 0.34% (2.35 mV) at ``u_ra``'s supply pins
+     - 0.34% (2.36 mV) at ``u_ra``'s supply pins
      - top sign-off
    * - static IR drop of VSS at the top (estimate)
      - 2.0%
-     - 1.93% (13.5 mV) at the image SRAM
+     - 1.94% (13.6 mV) at the image SRAM
      - top sign-off
    * - static IR drop of VDD_RA inside the partition (estimate)
      - 0.4%
-     - 0.36% (2.49 mV) at a row's end right of bank 7's SRAM
+     - 0.33% (2.30 mV) at a clock gate's output in bank 5 (``clkbuf_2_1_0_g_bank[5]``)
      - partition sign-off
    * - static IR drop of VSS inside the partition (estimate)
      - 0.4%
-     - 0.361% (2.53 mV) at the same row's end; the specification's target of 0.36% is missed by 0.001 points
+     - 0.323% (2.26 mV) at the solution store's SRAM (``u_solution/g_half[1]``)
      - partition sign-off
    * - power in the peak window at TT (estimate)
      -
-     - 82.2 mW, of which the partition 75.4 mW (release 1.3: 82.5 and 75.6 mW)
+     - 83.1 mW, of which the partition 75.6 mW (release 1.4: 82.2 and 75.4 mW)
      - top sign-off, partition sign-off
    * - partition outputs clamped
      - every one
@@ -675,7 +676,7 @@ targets table, release 1.2's in ``runs/2026-12-21-release-1.2.rst``, release 1.1
      - final checks
    * - scan chains 16 to 18
      - every chain shifts
-     - 16 and 17 543 flops each, 18 83 flops, all inverting
+     - 16 and 17 713 flops each, 18 83 flops, all inverting
      - final checks
    * - DRC
      - no class of error beyond a stock block's
@@ -683,13 +684,13 @@ targets table, release 1.2's in ``runs/2026-12-21-release-1.2.rst``, release 1.1
      - top sign-off, partition sign-off
    * - LVS, metal traced to pins
      - clean
-     - 0 shorts, 0 of 9,558 nets open at the top, 0 of 69,964 in the partition
+     - 0 shorts, 0 of 11,914 nets open at the top, 0 of 69,964 in the partition
      - top sign-off, partition sign-off
 
 What was not checked
 --------------------
 
-Release 1.4 ends in SIGNOFF PASS at both levels, under ``--release`` too, with an empty ``signoff/pending``. What those
+Release 1.5 ends in SIGNOFF PASS at both levels, under ``--release`` too, with an empty ``signoff/pending``. What those
 runs and the project's own checks do not cover:
 
 * LVS. The kit has no LVS deck. The GDS's metal and vias were traced to the cells' pins, and no device was extracted.

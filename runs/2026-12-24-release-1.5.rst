@@ -143,3 +143,25 @@ it in the partition's own figure. Each stays within its limit.
 At 9dd8669, ``signoff run --only coverage,mutants`` at the top passed (coverage 6 of 6, mutants 2 of 2; the working build's whole
 run caught 29 of 30 and 19 of 20), the partition's bench passed 14 of 14, and gate-level simulation of the synthesis netlist passed 11
 of 11 runs.
+
+make signoff and the release runs
+---------------------------------
+
+``make signoff SIGNOFF_FLAGS=--record`` at aa89693 ran in a fresh clone with an empty ``build/`` and the locked limits
+beside it, from 01:47 to 04:46 (169 minutes; ``ra-final`` 6,578 s, ``signoff-ra`` 1,685 s). Every step passed:
+
+.. code-block:: text
+
+   signoff: PASS every step passed
+   SIGNOFF PASS bira_ra: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+   SIGNOFF PASS hornby_bira: 30 passed; not applicable: frozen, antenna, faults, record
+   flat_timing: PASS no negative slack and no unclocked register in any mode or corner
+   count_hold_cells: PASS 2537 hold cells, within the limit of 4464
+
+The partition's synthesis netlist, ``4_cts.odb``, ``5_1_grt.odb``, final DEF and netlist, and the top's final DEF and
+netlist are the same bytes as the working build's, and the figures of both sign-off runs equal those in the table
+above. ``--record`` changed the partition's power row (75.373 to 75.5746 mW) and the top's rows of cell area, cells,
+endpoints, wire length, power and slack; 49b4513 commits them. ``make views-check`` on that build: 140 of 140 within
+3.5 ps, the TAP within 1.5 ps.
+
+The release runs under `--release` were running when this was written.

@@ -408,3 +408,13 @@ macros.
      - router 0; deck clean
      - top whole run passed apart from levels and record; views-check 140 of 140; final checks and flat timing PASS
      - 2026-12-24-release-1.5.rst
+   * - make signoff from an empty build/ at aa89693: release 1.5; release runs at 49b4513
+     - both
+     - sign-off
+     - bira_ra +14.4, top +88.3
+     - 0
+     - bira_ra +9.6, top +10.5
+     - 0
+     - router 0; deck clean
+     - every step PASS; SIGNOFF PASS at both levels; repeats the working build of 9dd8669; release runs not yet ended; views-check 140 of 140
+     - 2026-12-24-release-1.5.rst

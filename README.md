@@ -24,8 +24,8 @@ access's data through `rst_n` and change only with their acknowledge toggle, IDE
 the first cycle after `cfg_rst_n`, and each repair ring reads its next segment word while the current one shifts, so a
 shift takes 2,176 cycles without a pause. The partition's RTL is unchanged.
 
-Release 1.5 hands over the top laid out again from its floorplan on that RTL, on release 1.4's partition. Its working
-build at 9dd8669 passes every check; its `make signoff` from an empty `build/` at aa89693 is described below. Against release 1.4
+Release 1.5 (commit 49b4513) hands over the top laid out again from its floorplan on that RTL, on release 1.4's
+partition, which `make signoff` rebuilds the same. It is signed off at both levels (see below). Against release 1.4
 the top's setup margin is 6.3 ps smaller, its hold margin 1.4 ps smaller at FF, and its port skew, drop and power
 slightly higher, each within its limit and listed in the section below.
 
@@ -44,17 +44,24 @@ are written in a fixed order (`runs/2026-12-22-release-1.3.rst`). Release 1.2 an
 ### Release 1.5
 
 `make signoff SIGNOFF_FLAGS=--record` at aa89693, from an empty `build/` in a fresh clone with the locked limits
-beside it, was started at 01:47 and had not ended when this was written, so release 1.5 is not yet signed off. The
-working build of 9dd8669, with the same flow and the committed models (`runs/2026-12-24-release-1.5.rst`):
+beside it, from 01:47 to 04:46 (`runs/2026-12-24-release-1.5.rst`):
 
-* `bira_ra`: SIGNOFF PASS in its own run before the last RTL change (the partition's bench includes the top RTL).
-* `hornby_bira`: every check passed apart from levels (the partition's run predates 9dd8669) and record (release
-  1.4's figures); [[rebuilt]] passed against the committed models.
-* `make flat-timing` PASS (11,358 of 11,358 registers clocked), `make final-checks` PASS, `make views-check` 140 of
-  140.
+* `bira_ra` **SIGNOFF PASS**: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record.
+* `hornby_bira` **SIGNOFF PASS**: 30 passed, [[rebuilt]] included; not applicable: frozen, antenna, faults, record.
+* `make flat-timing` PASS (11,358 of 11,358 registers clocked in every mode and corner) and `make final-checks` PASS,
+  the four-state simulation and the hold cell counter (2,537 cells, within 4,464) included.
 
-The top's figures against release 1.4 (release 1.4 from its `make signoff` at b86066e; release 1.5 from the
-working build of 9dd8669):
+The build repeats the working build of 9dd8669: the partition's synthesis netlist, `4_cts.odb`, `5_1_grt.odb`, final
+DEF and netlist and the top's final DEF and netlist are the same bytes, and every figure of both sign-off runs is
+equal. 49b4513 commits the figures that `--record` wrote. On the same databases, with the configuration, empty
+pending list and committed views of 49b4513:
+
+* `signoff run --release` at both levels: running when this was written.
+* `make views-check` PASS: 140 of 140 comparisons within 3.5 ps, at every port group, mode and corner; the TAP within
+  1.5 ps.
+
+The top's figures against release 1.4 (release 1.4 from its `make signoff` at b86066e; release 1.5 from its
+`make signoff` at aa89693):
 
 | Figure | Release 1.4 | Release 1.5 | Change |
 |---|---|---|---|
@@ -73,8 +80,8 @@ working build of 9dd8669):
 
 The partition's layout, timing, cell area and hold cells equal release 1.4's (setup +14.4 ps, hold +9.6 ps at FF,
 9,628.62 um2, 2,537 hold cells). Its power and drop come from the top's testbench run on the whole top RTL, and moved
-with it: 75.57 mW against 75.373 mW in the peak window, VDD_RA 0.329% against 0.355% and VSS 0.323% against 0.361%
-(the partition's run of the working build before 9dd8669).
+with it: 75.57 mW against 75.373 mW in the peak window, VDD_RA 0.329% against 0.355% and VSS 0.323% against 0.361%.
+Release 1.4's VSS miss of the 0.36% target therefore no longer shows, with no change to the partition.
 
 Open at release 1.5, each with its record in `runs/2026-12-24-release-1.5.rst`:
 
