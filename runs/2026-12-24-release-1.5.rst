@@ -164,4 +164,12 @@ above. ``--record`` changed the partition's power row (75.373 to 75.5746 mW) and
 endpoints, wire length, power and slack; 49b4513 commits them. ``make views-check`` on that build: 140 of 140 within
 3.5 ps, the TAP within 1.5 ps.
 
-The release runs under `--release` were running when this was written.
+``signoff run --release`` at 49b4513 in the same clone, on those databases, with its empty pending list and committed
+views:
+
+.. code-block:: text
+
+   SIGNOFF PASS bira_ra: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+   SIGNOFF PASS hornby_bira: 31 passed; not applicable: frozen, antenna, faults
+
+CI (``.ci/run`` on a clean clone with an empty HOME) ran at c5d2b10 beside the partition's release run.

@@ -416,5 +416,5 @@ macros.
      - bira_ra +9.6, top +10.5
      - 0
      - router 0; deck clean
-     - every step PASS; SIGNOFF PASS at both levels; repeats the working build of 9dd8669; release runs not yet ended; views-check 140 of 140
+     - every step PASS; SIGNOFF PASS at both levels; repeats the working build of 9dd8669; --release SIGNOFF PASS, bira_ra 28 passed, top 31 passed; views-check 140 of 140
      - 2026-12-24-release-1.5.rst

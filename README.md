@@ -56,7 +56,8 @@ DEF and netlist and the top's final DEF and netlist are the same bytes, and ever
 equal. 49b4513 commits the figures that `--record` wrote. On the same databases, with the configuration, empty
 pending list and committed views of 49b4513:
 
-* `signoff run --release` at both levels: running when this was written.
+* `signoff run --release`: `bira_ra` **SIGNOFF PASS**, 28 passed; not applicable: frozen, antenna, rebuilt, levels,
+  goals, faults. `hornby_bira` **SIGNOFF PASS**, 31 passed; not applicable: frozen, antenna, faults.
 * `make views-check` PASS: 140 of 140 comparisons within 3.5 ps, at every port group, mode and corner; the TAP within
   1.5 ps.
 
