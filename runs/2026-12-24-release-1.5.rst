@@ -172,4 +172,5 @@ views:
    SIGNOFF PASS bira_ra: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
    SIGNOFF PASS hornby_bira: 31 passed; not applicable: frozen, antenna, faults
 
-CI (``.ci/run`` on a clean clone with an empty HOME) ran at c5d2b10 beside the partition's release run.
+CI (``.ci/run`` on a clean clone with an empty HOME) passed at c5d2b10 in 520 s, partly beside the partition's
+release run; the commits after it change documents only.
