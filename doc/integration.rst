@@ -423,7 +423,7 @@ TOP_STATUS.FUSE_DONE and starts the ring shift.
 
 Memory m sits on ring m[8:6] at position m[5:0]. Each ring shifts 2176 bits (64 words of 34 bits), one bit per clk cycle
 while ``ring_shift[r]`` is 1. The word of position 0 goes first, bit 0 first, so position 0 is the far end of the ring.
-Then ``ring_update[r]`` is 1 for one cycle with ``ring_shift[r]`` at 0. The eight rings shift in parallel, start up to 21
+Then ``ring_update[r]`` is 1 for one cycle with ``ring_shift[r]`` at 0. The eight rings shift in parallel, start up to 22
 cycles apart, and a shift takes 2.7 us with the image port otherwise idle (Repair rings in the specification).
 ``ring_data[r]`` is 0 while ``ring_shift[r]`` is 0. TOP_COMMAND.SHIFT shifts the image out again without a reload, and
 is ignored while SHIFT_BUSY is 1.
@@ -524,9 +524,7 @@ Results
 
 The figures below are those of release 1.5: the partition and the top built by ``make signoff`` from an empty
 ``build/`` at aa89693, and the release runs on the same databases (``runs/2026-12-24-release-1.5.rst``). Each names the
-run that made it. Release 1.4's figures are in ``runs/2026-12-23-release-1.4.rst`` and the README's release 1.5
-table, release 1.3's in ``runs/2026-12-22-release-1.3.rst`` and the README's release 1.4 targets table, release 1.2's in ``runs/2026-12-21-release-1.2.rst``, release 1.1's in ``runs/2026-12-21-release-1.1.rst``, release 1.0's in
-``runs/2026-12-21-release.rst``.
+run that made it. The figures of earlier releases are in their run records, which ``runs/runs.rst`` lists.
 
 .. list-table::
    :header-rows: 1
@@ -705,7 +703,8 @@ runs and the project's own checks do not cover:
   clk and cfg_clk at one edge are not timed.
 * The timing models hold their ports' wires as lumped capacitance. Release 1.2's ``tck`` port net ran 87 um to its
   first clock buffer (8.3 to 8.6 fF), and its RC delay moved the TAP ports up to 7.6 ps away from sign-off at SS. In
-  this layout every TAP port net is a short stub (``tck`` 0.124 fF, ``tms`` and ``trst_n`` 0.115 fF, ``tdi`` 0.106 fF,
-  ``tdo`` 0.420 fF in the final SPEF), and the models read within 1.4 ps of sign-off at the TAP (see Results). A port net that
+  release 1.5's layout every TAP port net is a short stub (``tck`` 0.108 fF, ``tms`` and ``trst_n`` 0.112 fF, ``tdi``
+  0.109 fF, ``tdo`` 0.329 fF in the final SPEF of ``make signoff`` at aa89693), and the models read within 1.5 ps of
+  sign-off at the TAP (see Results). A port net that
   grows in a later layout brings the miss back; the ``tap_inputs`` and ``tap_cells`` checks of ``make final-checks``
   fail on a TAP input's first cell more than 5 um from its pin or a TAP cell more than 40 um from the TAP's pins.

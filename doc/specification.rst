@@ -86,8 +86,8 @@ Clocks
 The three clocks are asynchronous to each other. Every crossing sits at the top level, in the always-on region, so
 ``bira_ra`` has one clock and a purely synchronous boundary. A register access that targets a clk-domain register crosses
 as held fields (address, write flag, write data) qualified by one synchronized toggle, and its acknowledge returns as a
-toggle with held read data. The read data changes only in the clk edge that moves the acknowledge toggle, and at
-power-on. TAP accesses to the fuse image cross the same way. Single status bits cross through two-flop synchronizers.
+toggle with held read data. The read data changes only in the clk edge that moves the acknowledge toggle and, for
+the FUSE word, while ``rst_n`` and ``trst_n`` are both asserted. TAP accesses to the fuse image cross the same way. Single status bits cross through two-flop synchronizers.
 
 A toggle receiver must not act on a toggle that changed because the sender was reset. While either domain of a crossing is
 in reset, and for four receiver cycles after, the receiver copies the synchronized toggle into its previous-value flop and
@@ -695,7 +695,7 @@ reason, and the RTL is never changed to remove one.
      - Reason it cannot be caught
    * - A fail-log bank's clock-gate enable held at 1 (``clock_enable`` in ``bira_log_bank``, or one of its terms
        stuck at 1)
-     - ``hornby_bira``, numbers 3 and 107 of its draw
+     - ``hornby_bira``, numbers 3 and 109 of its draw
      - Only the slot-parity flop ``read_slot`` sees the extra clock edges, so an idle bank keeps alternating its read
        and write slots. Merges, fetches and their order are unchanged. The first record after an idle spell can then
        meet the other slot parity and wait one cycle more or less for its read slot. Its latency stays within the 6

@@ -301,3 +301,7 @@ Open
   ECO there. The partition still does, and its builds repeat.
 * The top's fill step now routes the whole block again from the edited placement (454 s at 8 threads in the working
   build), where the in-route ECO routed only the changed nets.
+* The capture slacks at both levels equal the shift slacks. That they come from the same paths was read from the
+  reports, not proven.
+* ``duplicates`` lists one pair: ``flow/hornby_bira/pre_fillcell.tcl`` and ``flow/bira_ra/post_detail_route.tcl`` set
+  the same ECO settings with each level's values. They were left as two files.
