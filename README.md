@@ -128,8 +128,8 @@ The test command, which CI runs through `.ci/run`:
 It runs the reference model's self-test, `signoff run --only lock,design,bench,coverage,mutants` at both levels, the
 partition's flow through global placement with its constraint, macro and supply checks, `signoff run --early` at both
 levels, and the floorplan and scan target check with its negative test. The benches of the two levels and the
-partition's placement run side by side, five cores each. On a clean clone at commit 13dd799, with an empty HOME, it
-passed in 514 s in the project's CI.
+partition's placement run side by side, five cores each. On a clean clone at commit 4494dbb, with an empty HOME, it
+passed in 460 s (7.7 minutes) on this 15-core machine.
 
 Other targets:
 
