@@ -28,7 +28,8 @@
       "+test=engines",
       "+test=commands",
       "+test=capacity",
-      "+test=tap"
+      "+test=tap",
+      "+test=reload"
     ],
     "timescale": "1ns/1ps"
   },

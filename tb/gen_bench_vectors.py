@@ -1063,6 +1063,64 @@ def tap(folder):
     vectors.write(folder)
 
 
+# Fuse reload while the compressor writes the image
+
+def reload(folder):
+    rng = random.Random(12)
+    vectors = Vectors("reload")
+
+    # Boot image of random words
+    boot = random_image(rng)
+    vectors.fuse(1, boot)
+    vectors.rings(1, boot)
+
+    # Three failing memories in every ring, one of them at position 63 in the even rings, so that the compressor
+    # writes the ring's last two or three words back to back and then word 0
+    chosen = {}
+    for ring in range(RINGS):
+        memories = sample(rng, ring_memories(ring)[:RING_MEMORIES - 1], 2 if ring % 2 == 0 else 3)
+        if ring % 2 == 0:
+            memories.append(ring * RING_MEMORIES + RING_MEMORIES - 1)
+        for memory in memories:
+            chosen[memory] = [(rng.randrange(512), rng.randrange(64))]
+    records = streams_of(chosen, Steps(0x1000))
+    vectors.streams(2, records)
+    model = Bira(boot)
+    model.clear()
+    apply(model, records)
+
+    # Each attempt analyses every ring again while a reload of new random words runs. A word that only the loader
+    # writes must hold the loaded value. A word that the compressor writes in the attempt may hold either, and word
+    # 0 any table that the attempt writes.
+    held = [{boot[address], 0} for address in range(IMAGE_WORDS)]
+    for phase in (3, 4, 5):
+        first = model.image_next
+        tabler = copy.deepcopy(model)
+        tables = []
+        for ring in range(RINGS):
+            tabler.start(ring, ring)
+            tables.append(tabler.image[0])
+        model.start(0, 7)
+        if tabler.image != model.image:
+            raise RuntimeError("ring by ring compression gives another image")
+        loaded = random_image(rng)
+        for address in range(IMAGE_WORDS):
+            held[address] |= {model.image[address]} | set(tables if address == 0 else [])
+            if loaded[address] in held[address]:
+                raise RuntimeError(f"reload phase {phase}: word {address} equals a value it held before")
+        vectors.registers(phase, model)
+        vectors.fuse(phase, loaded)
+        vectors.image(phase, loaded, range(IMAGE_WORDS))
+        for address in range(first, model.image_next):
+            vectors.add(ALTERNATIVE, phase, address, model.image[address])
+        for table in tables:
+            vectors.add(ALTERNATIVE, phase, 0, table)
+        for address in range(IMAGE_WORDS):
+            held[address].add(loaded[address])
+        print(f"  phase {phase}: compressor writes words {first} to {model.image_next - 1} and word 0")
+    vectors.write(folder)
+
+
 RUNS = {
     "workload": workload,
     "reset_clk": reset_clk,
@@ -1075,6 +1133,7 @@ RUNS = {
     "commands": commands,
     "capacity": capacity,
     "tap": tap,
+    "reload": reload,
 }
 
 

@@ -54,7 +54,7 @@ module hornby_bira_tb;
   localparam int CHANNEL_RECORDS = 4096;
   localparam int ORDERED_RECORDS = 16384;
   localparam int REGISTER_CHECKS = 512;
-  localparam int ALTERNATIVES = 6;
+  localparam int ALTERNATIVES = 8;
   localparam int RELEASE_EDGES = 3;
 
   // Vector kinds
@@ -586,6 +586,22 @@ module hornby_bira_tb;
     end
   end
 
+  // Note each image write that still waits for the image port when the next pair begins. fuse_ready low ahead of
+  // word 2j+1 marks the write of image word j-1.
+  localparam int STALLS = 64;
+  int stalled_word [STALLS];
+  int stalled_total = 0;
+
+  always @(posedge clk) begin
+    if (fuse_active && fuse_valid && fuse_ready === 1'b0 && fuse_index % 2 == 1 && fuse_index >= 3) begin
+      int word = fuse_index / 2 - 1;
+      if ((stalled_total == 0 || stalled_word[stalled_total - 1] != word) && stalled_total < STALLS) begin
+        stalled_word[stalled_total] = word;
+        stalled_total++;
+      end
+    end
+  end
+
   task automatic load_fuses(input int phase, input int gap);
     if (!ring_listed[phase]) begin
       fail($sformatf("no ring streams listed for phase %0d", phase));
@@ -604,6 +620,7 @@ module hornby_bira_tb;
   bit ring_update_before [8];
   int ring_updates = 0;
   int ring_expect_phase = -1;
+  bit ring_contents_open = 0;
   int ring_activity = 0;
   longint ring_first_cycle [8];
   int ring_pause_cycles [8];
@@ -662,6 +679,8 @@ module hornby_bira_tb;
     end
     if (ring_bits[r] != RING_BITS) begin
       fail($sformatf("ring_update[%0d] after %0d bits, not %0d", r, ring_bits[r], RING_BITS));
+    end else if (ring_contents_open) begin
+      // Check only the length and ring_update, because the image changes during this shift
     end else if (ring_expect_phase < 0) begin
       fail($sformatf("ring_update[%0d] when no ring shift was started", r));
     end else begin
@@ -3067,6 +3086,101 @@ module hornby_bira_tb;
     end
   endtask
 
+  // Fuse reload while the compressor writes the image
+
+  // Read image words through the TAP, one scan each, whose Capture-DR returns the word that the scan before read.
+  // A word must hold its loaded value, or one that the compressor wrote during the reload.
+  task automatic check_loaded_words(input int phase, input int addresses [STALLS + 2], input int total);
+    logic [72:0] captured;
+    for (int k = 0; k <= total; k++) begin
+      int address;
+      logic [63:0] word;
+      bit matched;
+      fuse_scan(1'b0, 8'(addresses[k < total ? k : total - 1]), 64'h0, captured);
+      if (k == 0) begin
+        continue;
+      end
+      address = addresses[k - 1];
+      word = captured[63:0];
+      if (captured[71:64] !== 8'(address)) begin
+        fail($sformatf("FUSE capture reports address %0d, not %0d", captured[71:64], address));
+      end
+      matched = word === expected_image[phase][address];
+      for (int alternative = 0; alternative < alternative_count[phase][address]; alternative++) begin
+        matched |= word === alternative_image[phase][address][alternative];
+      end
+      if (!matched) begin
+        fail($sformatf("image word %0d is %016h after the reload, not the loaded %016h%s", address, word,
+                       expected_image[phase][address],
+                       alternative_count[phase][address] > 0 ? " nor a word that the compressor wrote" : ""));
+      end
+    end
+  endtask
+
+  task automatic run_reload();
+    localparam int ATTEMPTS = 3;
+    localparam int RELOAD_DELAY [ATTEMPTS] = '{0, 251, 502};
+    int start_updates;
+    int addresses [STALLS + 2];
+    int total;
+    int stalls = 0;
+    watchdog_us = 500.0;
+
+    step("power-up and random boot image");
+    power_on();
+    start_updates = ring_updates;
+    ring_expect_phase = 1;
+    load_fuses(1, 0);
+    wait_rings(start_updates, 6000);
+    power_up_partition();
+    read_engines();
+    clear_log();
+
+    step("log three memories of every ring");
+    send_phase(2, ONCE);
+    wait_channels(4000);
+
+    // Write RELOAD later in each attempt, so that the 512 words meet other compressor writes
+    for (int attempt = 0; attempt < ATTEMPTS; attempt++) begin
+      int phase = 3 + attempt;
+      step($sformatf("START of every ring, then RELOAD %0d cycles later", RELOAD_DELAY[attempt]));
+      start_updates = ring_updates;
+      ring_contents_open = 1;
+      start_analysis(0, 7);
+      repeat (RELOAD_DELAY[attempt]) @(posedge clk);
+      stalled_total = 0;
+      fuse_phase = phase;
+      fuse_index = 0;
+      fuse_gap = 0;
+      fuse_idle = 0;
+      fuse_active = 1;
+      write_register(TOP_COMMAND, COMMAND_RELOAD);
+      wait_rings(start_updates, 8000);
+      ring_contents_open = 0;
+      if (fuse_active) begin
+        fail($sformatf("the fuse port took %0d of 512 words", fuse_index));
+      end
+      wait_analysis(600);
+      check_registers(phase);
+      expect_register(TOP_STATUS, 32'h3, 32'h2);
+
+      step("image words whose write waited, and the first and last word");
+      total = 0;
+      addresses[total++] = 0;
+      for (int k = 0; k < stalled_total; k++) begin
+        addresses[total++] = stalled_word[k];
+      end
+      addresses[total++] = 255;
+      $display("[%10.3f us] %s: %0d writes waited for the image port", $realtime / 1000.0, test_name,
+               stalled_total);
+      stalls += stalled_total;
+      tap_idle(2);
+      tap_select(IR_FUSE);
+      check_loaded_words(phase, addresses, total);
+    end
+    report_checked("fuse loader writes that waited for the compressor", stalls);
+  endtask
+
   // Run selection
 
   initial begin
@@ -3088,6 +3202,7 @@ module hornby_bira_tb;
       "commands": run_commands();
       "capacity": run_capacity();
       "tap": run_tap();
+      "reload": run_reload();
       default: fail($sformatf("unknown run %s", test_name));
     endcase
     repeat (8) @(posedge clk);
