@@ -674,7 +674,10 @@ status for any fail pattern, with the engines' search order. The self-checking t
 and checks every output against the model's vectors in ``tests/cases/``. Its workload run first measures uncontended
 ingress latency, then streams all eight channels while the engines analyse earlier memories and the compressor writes
 (the peak window for power and IR drop), then analyses a ring of worst-case memories. It prints ``ingress_latency_max``,
-``memory_cycles_max``, ``cycles_per_memory``, ``engines`` and the ingress rate held during the peak window.
+``memory_cycles_max``, ``cycles_per_memory``, ``engines`` and the ingress rate held during the peak window. Its
+reload run writes RELOAD while the compressor writes the image and then reads, through the TAP, every image word whose
+write from the fuse loader waited for the image port. Such a word must hold the loaded value, or one that the
+compressor wrote meanwhile.
 
 The partition's final netlist is proved against its RTL by the rtl check of ``signoff run``, which pairs registers by
 name. Synthesis therefore maps every register array to flops before the arrays' constant-address writes can be merged

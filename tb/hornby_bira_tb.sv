@@ -595,7 +595,11 @@ module hornby_bira_tb;
   always @(posedge clk) begin
     if (fuse_active && fuse_valid && fuse_ready === 1'b0 && fuse_index % 2 == 1 && fuse_index >= 3) begin
       int word = fuse_index / 2 - 1;
-      if ((stalled_total == 0 || stalled_word[stalled_total - 1] != word) && stalled_total < STALLS) begin
+      if (stalled_total > 0 && stalled_word[stalled_total - 1] == word) begin
+        // same wait, next cycle
+      end else if (stalled_total == STALLS) begin
+        fail($sformatf("more than %0d image writes of the fuse loader waited in one reload", STALLS));
+      end else begin
         stalled_word[stalled_total] = word;
         stalled_total++;
       end
@@ -1883,6 +1887,19 @@ module hornby_bira_tb;
     test_mode = 1'b0;
   endtask
 
+  // Boot from an image, then power up the partition and CLEAR
+  task automatic boot_and_clear(input int phase);
+    int start_updates;
+    power_on();
+    start_updates = ring_updates;
+    ring_expect_phase = phase;
+    load_fuses(phase, 0);
+    wait_rings(start_updates, 6000);
+    power_up_partition();
+    read_engines();
+    clear_log();
+  endtask
+
   // cfg_rst_n alone
 
   task automatic run_reset_cfg();
@@ -1894,14 +1911,7 @@ module hornby_bira_tb;
     watchdog_us = 500.0;
 
     step("power-up and random boot image");
-    power_on();
-    start_updates = ring_updates;
-    ring_expect_phase = 1;
-    load_fuses(1, 0);
-    wait_rings(start_updates, 6000);
-    power_up_partition();
-    read_engines();
-    clear_log();
+    boot_and_clear(1);
 
     step("log rings 0 to 3");
     send_phase(2, ONCE);
@@ -3127,14 +3137,7 @@ module hornby_bira_tb;
     watchdog_us = 500.0;
 
     step("power-up and random boot image");
-    power_on();
-    start_updates = ring_updates;
-    ring_expect_phase = 1;
-    load_fuses(1, 0);
-    wait_rings(start_updates, 6000);
-    power_up_partition();
-    read_engines();
-    clear_log();
+    boot_and_clear(1);
 
     step("log three memories of every ring");
     send_phase(2, ONCE);
