@@ -418,3 +418,13 @@ macros.
      - router 0; deck clean
      - every step PASS; SIGNOFF PASS at both levels; repeats the working build of 9dd8669; --release SIGNOFF PASS, bira_ra 28 passed, top 31 passed; views-check 140 of 140
      - 2026-12-24-release-1.5.rst
+   * - make signoff from an empty build/ at 8033fb3: release 1.5 with the top's twelfth bench run, reload
+     - both
+     - sign-off
+     - bira_ra +14.4, top +88.3
+     - 0
+     - bira_ra +9.6, top +10.5
+     - 0
+     - router 0; deck clean
+     - every step PASS; SIGNOFF PASS at both levels; reload passes on RTL and both netlists; figures equal release 1.5's
+     - 2026-12-25-reload-run.rst

@@ -66,6 +66,14 @@ The same `make signoff` passed `make flat-timing` and `make final-checks`, and i
 49b4513 change documents only. The RTL was frozen at 70d0ff9, and the specification (RTL freeze) gives each later
 change with its reason. The partition's layout is that of release 1.4, and the top was laid out again on it.
 
+Since release 1.5 the top's testbench has a twelfth run, `reload`, which loads fuses while the compressor writes the
+image and catches a fuse loader fault that no earlier run could show (`runs/2026-12-25-reload-run.rst`). The RTL,
+constraints and flow are those of release 1.5. `make signoff SIGNOFF_FLAGS=--record` at 8033fb3, from an empty
+`build/`, gave SIGNOFF PASS at both levels (27 and 30 passed, record not applicable in a recording run), passed
+`make flat-timing` and `make final-checks`, and ran `reload` on the top's RTL and on both of its netlists from every
+start (12 of 12 runs on RTL, 24 of 24 on netlists). The figures that `--record` keeps, the flat timing and the hold
+cell count equal release 1.5's, and `--record` left `runs/signoff.csv` as it was.
+
 Open at release 1.5:
 
 * The three misses marked in the table. The top's setup loss lies in the top's part of an `in_data` path into `u_ra`,
@@ -128,8 +136,9 @@ The test command, which CI runs through `.ci/run`:
 It runs the reference model's self-test, `signoff run --only lock,design,bench,coverage,mutants` at both levels, the
 partition's flow through global placement with its constraint, macro and supply checks, `signoff run --early` at both
 levels, and the floorplan and scan target check with its negative test. The benches of the two levels and the
-partition's placement run side by side, five cores each. On a clean clone at commit 4494dbb, with an empty HOME, it
-passed in 460 s (7.7 minutes) on this 15-core machine.
+partition's placement run side by side, five cores each. On a clean clone at commit 8033fb3, with an empty HOME, it
+passed in 1,127 s (18.8 minutes) on this 15-core machine, beside the recording `make signoff` run; alone at 4494dbb it
+took 460 s.
 
 Other targets:
 
